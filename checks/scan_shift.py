@@ -18,7 +18,7 @@ SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
 SCAN_ENABLE = "scan_en"
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 MAX_CYCLES = 8192                           # size of the bench's stimulus memory
 
 TILE_REPORT_LINE = re.compile(r"chain (\d+): (\d+) flops, from (\S+) to (\S+)$")

@@ -682,7 +682,9 @@ Power
      - M7 straps dropping onto the tiles' M6 pins and onto the top's own M5
        and M6 grid, dense M5 and M6 straps over each SRAM that cross its M4
        supply pins, M8 and M9 straps under the bumps and between them, more
-       of them for VSS than for VDD
+       of them for VSS than for VDD, and one more M5 strap of a rail just
+       inside each row end that a tile or an SRAM cuts short, where the
+       regular strap of that rail falls in the halo
    * - bumps
      - VDD on a 50 um grid, VSS on the same grid offset by 25 um in x and y,
        so the pattern repeats every 50 um and every tile sees the same bumps
@@ -726,9 +728,16 @@ figure, so the top's grid is designed to it: the SRAMs draw about 11 mA each,
 more than half of the top's own current, in the densest spot of the plane.
 They sit under the VDD bump column but 30 um from the nearest VSS bumps, so
 VSS carries their current that far on M8 and gets more M8 and M9 straps than
-VDD. Hot spots from the virus run are cleared with added
-straps and vias and by spreading clock buffers, without losing setup, hold or
-skew in either mode.
+VDD.
+
+Rows that a tile or an SRAM cuts short end in its halo, and the 5.4 um strap
+pitch can leave the last strap of a rail up to 5 um from the row end. The
+clock trunk buffers beside each tile and the SRAM clock buffers stand at such
+row ends, and that length of rail alone added 6 to 7 mV to their drop, which
+made them the worst points of the plane. The grid therefore adds an M5 strap
+of each rail that has none within 1.5 um of a cut row end, 0.3 um inside it.
+Hot spots from the virus run are cleared with added straps and vias and by
+spreading clock buffers, without losing setup, hold or skew in either mode.
 
 Scan
 ----

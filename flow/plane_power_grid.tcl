@@ -50,6 +50,48 @@ foreach net {VDD VSS} {
         add_pdn_stripe -grid core_grid -layer M8 -nets $net -width $m8_width -pitch $bump_pitch -offset $y
     }
 }
+
+# EDGE STRAPS
+# Rows cut short by a tile or an SRAM end in its halo, where the next M5 strap
+# of a rail can fall just outside the rows. The cells at such a row end then
+# draw their current along up to 5 um of rail, which alone added 6 to 7 mV of
+# drop at the clock trunk beside each tile and at each SRAM's clock buffer.
+# Each rail gets one more M5 strap just inside every cut row end that has
+# none of its own within reach.
+set core_right [microns [$core xMax]]
+set row_edges {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set start [microns [$box xMin]]
+    set end [microns [$box xMax]]
+    if {$start > $core_left + 0.01} {
+        dict set row_edges [format %.3f $start] 1
+    }
+    if {$end < $core_right - 0.01} {
+        dict set row_edges [format %.3f $end] -1
+    }
+}
+set edge_straps {}
+dict for {edge inward} $row_edges {
+    set inner [expr {$edge + $inward * ($m5_width / 2 + $edge_strap_inset)}]
+    foreach net {VSS VDD} shift [list 0.0 [expr {$m5_pitch / 2}]] {
+        set first [expr {$core_left + $m5_offset + $shift}]
+        set nearest [expr {$first + $m5_pitch * round(($inner - $first) / $m5_pitch)}]
+        if {$inward * ($nearest - $inner) < 0} {
+            set nearest [expr {$nearest + $inward * $m5_pitch}]
+        }
+        if {abs($nearest - $inner) > $edge_strap_reach} {
+            lappend edge_straps [list $net $inner]
+            set inner [expr {$inner + $inward * ($m5_width + $edge_strap_inset)}]
+        }
+    }
+}
+foreach strap $edge_straps {
+    lassign $strap net x
+    add_pdn_stripe -grid core_grid -layer M5 -nets $net -width $m5_width \
+        -pitch $m5_pitch -number_of_straps 1 -offset [expr {$x - $core_left}]
+}
+
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
@@ -101,6 +143,9 @@ foreach net {VDD VSS} {
 close $sources
 
 set report [open $reports_dir/power_grid.rpt w]
+foreach strap $edge_straps {
+    puts $report [format "%s: M5 edge strap at x %.3f" {*}$strap]
+}
 foreach net {VDD VSS} {
     puts $report [format "%s: %d bumps, first at (%.1f, %.1f), pitch %.1f um" $net \
         [llength [dict get $bumps $net]] {*}[lindex [dict get $bumps $net] 0] $bump_pitch]

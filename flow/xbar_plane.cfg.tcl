@@ -101,6 +101,8 @@ set m6_offset 0.513
 set m5_width 0.12
 set m5_pitch 5.4
 set m5_offset 0.3
+set edge_strap_inset 0.3            ;# row end to the edge of its own strap
+set edge_strap_reach 1.5            ;# a strap of the rail this close to a row end serves it
 set sram_m5_width 0.312             ;# over the SRAM M4 supply pins
 set sram_m5_pitch 1.08
 set sram_m6_width 0.416

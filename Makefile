@@ -332,7 +332,7 @@ signoff:
 	              "check-reset-x LEVEL=plane RESET_X_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=plane SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
-	              hierarchy-plane power-ratio ir-maps bench-ipb4; do \
+	              hierarchy-plane vt-mix-plane power-ratio ir-maps bench-ipb4; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -4,16 +4,24 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
+if {[info exists tile_lef]} {
+    read_lef $sram_lef
+    read_lef $tile_lef
+}
 read_def $::env(DEF)
 
 # COUNT
 # Every cell but fill, taps and end caps counts, clock tree included, by the
-# flavour that ends its name.
+# flavour that ends its name. The plane's SRAMs and tiles are blocks, and a
+# tile's own cells are counted in its own run.
 set counts [dict create L 0 SL 0 R 0]
 set total 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+        continue
+    }
+    if {[$master isBlock]} {
         continue
     }
     if {![regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour]} {

@@ -190,6 +190,16 @@ check-hierarchy-fails: $(PLANE)/6_1_finish.odb $(TILE_ROUTED)
 	    || { echo "late_tile_clock: the flat timing check failed for another reason"; tail -n 5 $(PLANE)/tests/late_tile_clock.log; exit 1; }
 	@echo "late_tile_clock: flat timing check fails as it must:"; grep '^FAIL' $(PLANE)/tests/late_tile_clock.rpt
 
-.PHONY: hierarchy-plane handoff-plane
+# VT MIX
+$(PLANE)/reports/vt_mix.rpt: $(PLANE)/6_1_finish.odb checks/vt_mix.tcl
+	@mkdir -p $(PLANE)/reports $(PLANE)/logs
+	@rm -f $@ $@.new
+	@SETTINGS=flow/xbar_plane.cfg.tcl DEF=$(PLANE)/6_1_finish.def REPORT=$@.new $(ODB_RUN) checks/vt_mix.tcl \
+	    > $(PLANE)/logs/vt_mix.log 2>&1 || { tail -n 3 $(PLANE)/logs/vt_mix.log; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
+.PHONY: hierarchy-plane handoff-plane vt-mix-plane
 hierarchy-plane: ; @$(MAKE) --no-print-directory $(PLANE)/reports/hierarchy.rpt
+vt-mix-plane: ; @$(MAKE) --no-print-directory $(PLANE)/reports/vt_mix.rpt
 handoff-plane: ; @$(MAKE) --no-print-directory $(PLANE)/out/handoff.done

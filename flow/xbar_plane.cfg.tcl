@@ -182,3 +182,6 @@ set view_corners {slow typical fast}
 set gds_allow_empty {fakeregfile_64x64}
 set pin_datatype 251                ;# pin shapes in the streamed layout
 set drawn_datatype 0                ;# what the rule deck reads as metal
+
+# MEASUREMENTS
+set slvt_share_limit 35             ;# percent of standard cells, fill, taps and blocks aside

@@ -163,4 +163,4 @@ Findings
        the output buffers.
      - Hierarchy skew and insertion script (port registers at SS), flat
        timing of ``tx_*`` and ``rx_credit`` across the hierarchy; met in
-       run P4 at 349.9 ps
+       run P6 at 333.2 ps

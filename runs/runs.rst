@@ -124,3 +124,21 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 5,666.4 (cells)
+   * - R2
+     - both
+     - ``make signoff`` from a clean clone of commit 0df886f
+     - +72.8 tile, +21.8 plane (flat)
+     - 0
+     - +6.9 and +7.5 at FF
+     - 0
+     - 0 judged
+     - 2,530.8 and 5,604.2 (cells)
+   * - P6
+     - plane
+     - M5 straps at cut row ends, whole sign-off, PASS
+     - +32.0
+     - 0
+     - +14.0 at FF
+     - 0
+     - 0 judged
+     - 5,604.2 (cells)

@@ -16,26 +16,27 @@ The plane (left, 100 x 800 um) and one tile (right, 46.2 x 96 um), routed.
 
 | target | limit | tile | plane | run |
 | --- | --- | --- | --- | --- |
-| sign-off command | SIGNOFF PASS | PASS, 26 checks | OPEN: 28 checks pass, IR open | T6, P5 |
-| core clock | 1.0 GHz at SS | setup +72.8 ps | setup +12.1 ps; flat +27.9 ps | T6, P5 |
-| hold, every corner | 0 ps or more | +6.9 ps at FF | +10.4 ps at FF; flat +7.5 ps at FF | T6, P5 |
+| sign-off command | SIGNOFF PASS | PASS, 27 checks | PASS, 30 checks | T6, P6 |
+| core clock | 1.0 GHz at SS | setup +72.8 ps | setup +32.0 ps; flat +21.8 ps | T6, P6 |
+| hold, every corner | 0 ps or more | +6.9 ps at FF | +14.0 ps at FF; flat +7.5 ps at FF | T6, P6 |
 | sustained throughput | 125 cells per 1000 cycles per output | 125.0 | 125.0 | bench `+test=sustained` |
 | tile crossing, output idle | 5 cycles at most | 4 | | tile bench |
 | credit loop | 13 cycles at most | | 7 (single stream at 125.0) | bench `+test=single` |
-| clock insertion | 600 ps across the hierarchy | 145.5 ps inside | 355.5 ps | T6, P5 |
-| insertion to port registers | 350 ps (200 to the tile pin) | | 349.9 ps; tile pins 191.3 to 201.6 ps | P5 |
-| clock skew | 100 ps across the hierarchy | 14.5 ps | 47.5 ps | T6, P5 |
-| mutants caught | 85% all, 70% control | 96.7%, 100% | 86.7%, 100% | T6, P5 |
-| SLVT share | 35% of cells at most | 2.7% | 24.7% at placement | T6, P1 |
-| static IR at the virus load | 0.8% tile, 1.6% top | 0.28% VDD, 0.38% VSS | 1.80% VDD, 1.82% VSS (miss) | T6, P5 |
-| virus against sustained power | virus at least sustained | 4.65 / 3.39 mW | 74.31 / 50.94 mW, ratio 1.46 | P2, R1 |
+| clock insertion | 600 ps across the hierarchy | 145.5 ps inside | 341.6 ps | T6, P6 |
+| insertion to port registers | 350 ps (200 to the tile pin) | | 333.2 ps; tile pins 182.3 to 188.0 ps | P6 |
+| clock skew | 100 ps across the hierarchy | 14.5 ps | 41.7 ps | T6, P6 |
+| mutants caught | 85% all, 70% control | 96.7%, 100% | 90.0%, 100% | T6, P6 |
+| SLVT share | 35% of cells at most | 2.7% | 5.0% | T6, P6 |
+| static IR at the virus load | 0.8% tile, 1.6% top | 0.28% VDD, 0.38% VSS | 0.92% VDD, 1.49% VSS | T6, P6 |
+| virus against sustained power | virus at least sustained | 4.72 / 3.46 mW in context | 76.63 / 52.20 mW, ratio 1.47 | R2 |
 | tile outline | about 3:1 at 52% | 46.17 x 96 um, 2.08:1 at 52.0% | pitch 100 um, channel 4 um | T2 |
 | size | tile about 25,000, top about 17,000 instances | 7,726 cells synthesized | 22,165 cells synthesized | T1, P1 |
 
-Figures come from commit 681ef34 (design, constraints and flow as run);
-later commits add records and documents only. The power ratio comes from run
-R1 on the layout of commit ea9b275, before the plane's clock trunk and grid
-changed. Run names refer to the records in `runs/`.
+Figures come from the layout that commit 0df886f builds (design,
+constraints and flow as run, rebuilt from a clean clone in run R2); later
+commits change records, documents, the pending list and the own Vt mix
+report, and leave the layout as it was. Run names refer to the records in
+`runs/`.
 
 ## Status
 
@@ -45,35 +46,34 @@ tile's outline is 46.17 x 96 um at 52% utilization, and the plane's is
 
 Closed:
 
-- The tile `xbar_tile` is signed off: rebuilt from the committed files, its
-  whole sign-off run gave SIGNOFF PASS (run T6), and a clean `make signoff`
-  reproduced it exactly (run R1).
-- The plane's whole sign-off ends SIGNOFF OPEN: 28 checks pass, among them
-  timing and slew in both modes at SS, TT and FF, mutants, coverage, DRC,
-  LVS, routing and the levels check on the tile's own run, and only IR is
-  open (run P5).
+- Both levels are signed off. The tile's whole sign-off gave SIGNOFF PASS
+  (run T6, reproduced by the clean runs R1 and R2), and the plane's gave
+  SIGNOFF PASS with 30 checks (run P6, on the clean build of R2).
+- Static IR of the plane is 0.92% on VDD and 1.49% on VSS against 1.6%,
+  since the grid adds M5 straps just inside the row ends that tiles and SRAMs
+  cut short (run P6).
 - Flat timing across the hierarchy meets setup and hold in both modes at
-  every corner, and clock insertion to the port registers is within 350 ps.
+  SS, TT and FF. Clock insertion to the port registers is 333.2 ps against
+  350 ps, and every tile pin is within its 200 ps share.
+- The own checks pass on the final layouts: reset and scan shift simulations
+  of both netlists, the Vt mix, the power ratio, the IR maps and the runs
+  built at four inputs per buffer (run R2).
 - The testbench passes all twelve runs in the simulator and in Verilator, and
-  the runs built at four inputs per buffer give 125.0 sustained and in the
-  hot spot. The protocol models pass at two and four inputs per buffer.
+  the protocol models pass at two and four inputs per buffer.
 
-Open (each stands in `signoff/pending`):
+Open:
 
-- The plane is not signed off. Static IR is 1.80% on VDD and 1.82% on VSS
-  against 1.6%, once each tile counts at its own 4.2 mW. The worst drop lies
-  at the channel rows beside the tiles and beside each SRAM's upper corner.
-- Two tile clock pins see 201.0 and 201.6 ps against the 200 ps share of the
-  split, inside the 350 ps bound to the port registers.
-- Four of the plane's mutants survive and are argued unobservable at the
-  ports (two reset edges, bit 27 of a drop counter, a wait counter that
-  doesn't saturate).
-- The own IR maps, power ratio and netlist simulations were not rerun on the
-  layout of P5, and a clean `make signoff` of the last commit was not run
-  (the last clean run, R1, was of commit ea9b275).
+- Three of the plane's 30 drawn mutants survive (the bars allow four): an
+  inverted clock on the reset pipeline copy of tile 3, which only moves that
+  tile's reset release one edge earlier while it is idle; bit 27 of a 32-bit
+  drop counter, which no short run reaches; and the wait counter of input 5
+  for output 2 passing its limit, for which no run yet makes both inputs of
+  a group wait on one output at once.
 - The sizes of the requirements (about 25,000 instances in the tile) are
   estimates that the planned logic does not reach; the specification records
   the measured sizes, and nothing is padded.
+- The SRAM is a black box with typical-only timing and an estimated power,
+  so paths to it and its share of power and IR are estimates.
 
 ## Building
 

@@ -252,7 +252,9 @@ These go into the specification.
   has at most one such cell.
 * A reservation is made from the registered wait counts, and a VOQ granted at
   the same edge does not reserve. When an input holds reservations on two
-  counters above zero, the lower output goes first.
+  counters above zero, the model serves the lower output first. The RTL's
+  scheduler searches its held credits round-robin, starting after the VOQ
+  that it granted last, so the model does not cover that order.
 * The head moves on before its slot is freed, so for one cycle the head is
   not the oldest used slot. A scoreboard or assertion that walks a buffer in
   order must start at the tail.

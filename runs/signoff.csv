@@ -1,18 +1,18 @@
 name,figure,value
 xbar_plane,bench_output_cells_per_kcycle,125
-xbar_plane,cell_area_um2,5666.43
+xbar_plane,cell_area_um2,5604.17
 xbar_plane,core_area_um2,77998.5
 xbar_plane,die_area_um2,80000
 xbar_plane,excepted_endpoints,3296
 xbar_plane,exceptions,14
-xbar_plane,hold_slack_ns,0.010374
+xbar_plane,hold_slack_ns,0.013994
 xbar_plane,max_delays_ns,6
 xbar_plane,period_ns,1
-xbar_plane,power_mw,140.564
-xbar_plane,setup_slack_ns,0.012053
+xbar_plane,power_mw,139.616
+xbar_plane,setup_slack_ns,0.031951
 xbar_plane,synth_cells,22165
 xbar_plane,timed_endpoints,32148
-xbar_plane,wire_length_um,1.1615e+06
+xbar_plane,wire_length_um,1.16232e+06
 xbar_tile,bench_output_cells_per_kcycle,125
 xbar_tile,cell_area_um2,2530.75
 xbar_tile,core_area_um2,4123.3

@@ -822,7 +822,11 @@ same testbench with one tile as the instance, and by a tile bench of its own.
        group as the victim, and the wait of every held cell bounded by the
        reservation, then for one member of each group a wait that reaches 64
        cycles in the cycle of its grant, swept over the offsets of one credit
-       return period, after which the partner's cells must still leave
+       return period, after which the partner's cells must still leave,
+       and last two members of one group that each hold one cell for an
+       output that every other input floods, the higher one started 0 to 21
+       cycles later, whose cells must leave within one more turn of the
+       output than a single held cell
 
 .. list-table:: Other runs and checks
    :header-rows: 1
@@ -835,8 +839,10 @@ same testbench with one tile as the instance, and by a tile bench of its own.
        tile, and a reset on the last beat of a cell of each buffer, which
        leaves no credit pulse
    * - bench built at 4 inputs per buffer
-     - sustained and hot-spot figures at 4, and four first cells to one output
-       with the scoreboard and the count and slot assertions
+     - sustained and hot-spot figures at 4, four first cells to one output
+       with the scoreboard and the count and slot assertions, and the starve
+       run, where two members of a group can wait on one output while
+       another member of theirs floods it
    * - protocol models
      - the message model and the pipeline model of credits and slots, at 2
        and at 4 inputs per buffer, for ownership, data, order and deadlock

@@ -3,7 +3,7 @@ BENCH_DIR       ?= build/bench
 BENCH_PERIOD_NS ?= 1.0
 BENCH_RUNS      := $(shell sed -n '/^xbar_tb$$/,/^$$/s/^+test=//p' tb/runs.txt)
 TILE_BENCH_RUNS := $(shell sed -n '/^xbar_tile_tb$$/,/^$$/s/^+test=//p' tb/runs.txt)
-IPB4_RUNS       := sustained hotspot
+IPB4_RUNS       := sustained hotspot starve
 
 # The simulator takes the kit's cell models and Verilator the bench's own
 BENCH_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -85,7 +85,9 @@ bench-sim: $(BENCH_DIR)/plane.f $(BENCH_DIR)/tile.f
 
 # FOUR INPUTS PER BUFFER
 # A copy of the package with the other value of the parameter, never the committed one. The hot
-# spot run opens with the first cell of every input to one output in the same cycle.
+# spot run opens with the first cell of every input to one output in the same cycle. The starve
+# run is here too, because only a group of four has members left to flood an output while two
+# others starve on it.
 bench-ipb4: $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)/ipb4
 	sed 's/localparam int INPUTS_PER_BUFFER = 2;/localparam int INPUTS_PER_BUFFER = 4;/' rtl/xbar_pkg.sv > $(BENCH_DIR)/ipb4/xbar_pkg.sv
@@ -95,5 +97,5 @@ bench-ipb4: $(BENCH_RTL) $(BENCH_TB)
 	@for run in $(IPB4_RUNS); do \
 	  $(call bench_run,$(SIM_RUN) $(SIM_FILE_LIST) $(BENCH_DIR)/ipb4/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/ipb4/$$run.log); \
 	done
-	@grep -h '^FIGURE\|^hotspot' $(BENCH_DIR)/ipb4/sustained.log $(BENCH_DIR)/ipb4/hotspot.log
+	@grep -h '^FIGURE\|^hotspot\|^starve' $(BENCH_DIR)/ipb4/sustained.log $(BENCH_DIR)/ipb4/hotspot.log $(BENCH_DIR)/ipb4/starve.log
 	@! ls $(BENCH_DIR)/ipb4/*.failed > /dev/null 2>&1

@@ -136,13 +136,17 @@ module xbar_tb;
   int latency_cells = 0;
   bit side_done = 0;                // a forked access sequence has finished
 
-  // Held cells of the starvation run, by source and serial. A held cell must leave within the
-  // 64-cycle credit wait, a turn of the partner's reservation, one turn of the output over its
-  // four buffers to free a slot, a cell time on the input's spine, the path to the output and two
-  // turns behind the buffer's other cell.
+  // Held cells of the starvation run, by source and serial, with the bound of each. A held cell
+  // must leave within the 64-cycle credit wait, a turn of the reservation that another member
+  // holds, one turn of the output over its buffers to free a slot, a cell time on the input's
+  // spine, the path to the output and two turns behind the buffer's other cell. Because a
+  // reservation goes to the lowest waiting input as soon as the last one ends, the higher cell of
+  // a starved pair may also wait out the lower one's reservation, one turn more.
   localparam int WAIT_LIMIT = 64;
-  localparam int STARVE_BOUND = WAIT_LIMIT + 32 + 32 + 8 + 16 + 2 * 32;
-  bit watched [longint];
+  localparam int TURN = BUFFERS * BEATS;
+  localparam int STARVE_BOUND = WAIT_LIMIT + TURN + TURN + BEATS + 16 + 2 * TURN;
+  localparam int PAIR_BOUND = STARVE_BOUND + TURN;
+  int watched [longint];
   int held_waiting [PORTS] = '{default: 0};
   int watched_count = 0;
   longint watched_worst = 0;
@@ -446,12 +450,13 @@ module xbar_tb;
       if (watched.exists(cell_key(item.source, item.serial))) begin
         int waited = int'(out_start[o] - (item.last_cycle > flow_start[item.source][o] - BEATS ?
                                           item.last_cycle : flow_start[item.source][o] - BEATS));
+        int bound = watched[cell_key(item.source, item.serial)];
         watched.delete(cell_key(item.source, item.serial));
         held_waiting[item.source]--;
         watched_count++;
         if (waited > watched_worst) watched_worst = waited;
-        if (waited > STARVE_BOUND) begin
-          fail($sformatf("starve: %s waited %0d cycles, bound %0d", item.name(), waited, STARVE_BOUND));
+        if (waited > bound) begin
+          fail($sformatf("starve: %s waited %0d cycles, bound %0d", item.name(), waited, bound));
         end
       end
       flow_start[item.source][o] = out_start[o];
@@ -462,8 +467,8 @@ module xbar_tb;
     return longint'(source) * 64'h100_0000 + longint'(serial);
   endfunction
 
-  function automatic void watch_cell(xbar_cell item);
-    watched[cell_key(item.source, item.serial)] = 1;
+  function automatic void watch_cell(xbar_cell item, int bound = STARVE_BOUND);
+    watched[cell_key(item.source, item.serial)] = bound;
     held_waiting[item.source]++;
   endfunction
 
@@ -1954,10 +1959,64 @@ module xbar_tb;
     drain(1000);
   endtask
 
+  // PAIR STARVATION
+  // Two members of one group (the pair) each hold one cell for the hot output among cells to the
+  // other outputs, while every other input floods it. The higher member starts lag cycles after
+  // the lower one, so its wait can reach the limit while the lower one holds the reservation, and
+  // it must reserve as soon as that ends. Each trial starts at the edge that starts a cell on the
+  // hot output, which fixes the pair's phase against the returned credits, and the lags step by 3
+  // to meet every phase of a cell time within three cell times. At two inputs per buffer the pair
+  // is a whole group, and only the other groups contend.
+  task automatic pair_trials(int hot, int low);
+    int high = low + 1;
+    int sent [PORTS] = '{default: 0};
+    xbar_cell item;
+    bit busy;
+
+    for (int lag = 0; lag < 3 * BEATS; lag += 3) begin
+      do begin
+        pair_flood(hot, low);
+        @(posedge clk);
+      end while (out_start[hot] != cycle - 1);
+      for (int i = low; i <= high; i++) begin
+        item = linecard[i].add_cell(victim_dest(hot, i, sent[i]++));
+        if (i == high) begin
+          item.idle_before = lag;
+        end
+        void'(linecard[i].add_cell(victim_dest(hot, i, sent[i]++)));
+        watch_cell(linecard[i].add_cell(hot), i == high ? PAIR_BOUND : STARVE_BOUND);
+      end
+
+      // Flood until both held cells leave and the pair is idle
+      do begin
+        pair_flood(hot, low);
+        busy = 0;
+        for (int i = low; i <= high; i++) begin
+          if (held_waiting[i] > 0 && linecard[i].queue.size() < 2) begin
+            void'(linecard[i].add_cell(victim_dest(hot, i, sent[i]++)));
+          end
+          busy |= linecard[i].busy() || held_waiting[i] > 0;
+        end
+        @(posedge clk);
+      end while (busy);
+    end
+    drain(1000);
+  endtask
+
+  function automatic void pair_flood(int hot, int low);
+    for (int i = 0; i < PORTS; i++) begin
+      if (i != low && i != low + 1 && linecard[i].queue.size() < 2) begin
+        void'(linecard[i].add_cell(hot));
+      end
+    end
+  endfunction
+
   task automatic test_starve();
     int held_cells;
     int stale_victims [4] = '{4, 1, 6, 3};
     int stale_outputs [4] = '{0, 5, 2, 7};
+    int pair_inputs [3] = '{4, 0, 6};          // even, to keep each pair inside one group
+    int pair_outputs [3] = '{2, 7, 4};
 
     power_up();
     set_turnaround(1, 4);
@@ -1973,6 +2032,14 @@ module xbar_tb;
     held_cells = watched_count;
     $display("starve: %0d held cells left after at most %0d cycles, bound %0d", held_cells, watched_worst,
              STARVE_BOUND);
+
+    watched_count = 0;
+    watched_worst = 0;
+    foreach (pair_inputs[k]) begin
+      pair_trials(pair_outputs[k], pair_inputs[k]);
+    end
+    $display("starve: %0d held cells of pairs left after at most %0d cycles, bounds %0d and %0d", watched_count,
+             watched_worst, STARVE_BOUND, PAIR_BOUND);
     idle_credit_check();
     idle_snapshot();
   endtask

@@ -150,7 +150,8 @@ Findings
      - High
      - A queue head that has waited 64 cycles for a credit reserves the
        counter's next credit. Only the reserving input can take it.
-     - ``+test=starve``, pipeline model (bounded wait)
+     - ``+test=starve`` at two and at four inputs per buffer, pipeline model
+       (bounded wait)
    * - S3
      - With 500 ps output delay and 30 ps uncertainty an output must leave
        its pin within 470 ps of the clock edge, but the plan allowed 550 ps of

@@ -142,3 +142,12 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 5,604.2 (cells)
+   * - R3
+     - both
+     - ``make signoff`` from a clean clone of commit 177fee8, PASS at both levels
+     - +72.8 tile, +32.0 plane
+     - 0
+     - +6.9 and +14.0 at FF
+     - 0
+     - 0 judged
+     - 2,530.8 and 5,604.2 (cells)

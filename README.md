@@ -16,7 +16,7 @@ The plane (left, 100 x 800 um) and one tile (right, 46.2 x 96 um), routed.
 
 | target | limit | tile | plane | run |
 | --- | --- | --- | --- | --- |
-| sign-off command | SIGNOFF PASS | PASS, 27 checks | PASS, 30 checks | T6, P6 |
+| sign-off command | SIGNOFF PASS | PASS, 27 checks | PASS, 30 checks | R3 |
 | core clock | 1.0 GHz at SS | setup +72.8 ps | setup +32.0 ps; flat +21.8 ps | T6, P6 |
 | hold, every corner | 0 ps or more | +6.9 ps at FF | +14.0 ps at FF; flat +7.5 ps at FF | T6, P6 |
 | sustained throughput | 125 cells per 1000 cycles per output | 125.0 | 125.0 | bench `+test=sustained` |
@@ -28,15 +28,13 @@ The plane (left, 100 x 800 um) and one tile (right, 46.2 x 96 um), routed.
 | mutants caught | 85% all, 70% control | 96.7%, 100% | 90.0%, 100% | T6, P6 |
 | SLVT share | 35% of cells at most | 2.7% | 5.0% | T6, P6 |
 | static IR at the virus load | 0.8% tile, 1.6% top | 0.28% VDD, 0.38% VSS | 0.92% VDD, 1.49% VSS | T6, P6 |
-| virus against sustained power | virus at least sustained | 4.72 / 3.46 mW in context | 76.63 / 52.20 mW, ratio 1.47 | R2 |
+| virus against sustained power | virus at least sustained | 4.72 / 3.46 mW in context | 76.63 / 52.20 mW, ratio 1.47 | R3 |
 | tile outline | about 3:1 at 52% | 46.17 x 96 um, 2.08:1 at 52.0% | pitch 100 um, channel 4 um | T2 |
 | size | tile about 25,000, top about 17,000 instances | 7,726 cells synthesized | 22,165 cells synthesized | T1, P1 |
 
-Figures come from the layout that commit 0df886f builds (design,
-constraints and flow as run, rebuilt from a clean clone in run R2); later
-commits change records, documents, the pending list and the own Vt mix
-report, and leave the layout as it was. Run names refer to the records in
-`runs/`.
+Figures come from commit 177fee8, rebuilt from a clean clone by `make
+signoff` in run R3; later commits change records and documents only. Run
+names refer to the records in `runs/`.
 
 ## Status
 
@@ -46,9 +44,10 @@ tile's outline is 46.17 x 96 um at 52% utilization, and the plane's is
 
 Closed:
 
-- Both levels are signed off. The tile's whole sign-off gave SIGNOFF PASS
-  (run T6, reproduced by the clean runs R1 and R2), and the plane's gave
-  SIGNOFF PASS with 30 checks (run P6, on the clean build of R2).
+- Both levels are signed off. A clean `make signoff` of commit 177fee8 gave
+  SIGNOFF PASS for the tile (27 checks) and the plane (30 checks) and passed
+  every own check (run R3). The command's release bars (`--release`) pass
+  at both levels on that build.
 - Static IR of the plane is 0.92% on VDD and 1.49% on VSS against 1.6%,
   since the grid adds M5 straps just inside the row ends that tiles and SRAMs
   cut short (run P6).
@@ -57,18 +56,29 @@ Closed:
   350 ps, and every tile pin is within its 200 ps share.
 - The own checks pass on the final layouts: reset and scan shift simulations
   of both netlists, the Vt mix, the power ratio, the IR maps and the runs
-  built at four inputs per buffer (run R2).
-- The testbench passes all twelve runs in the simulator and in Verilator, and
-  the protocol models pass at two and four inputs per buffer.
+  built at four inputs per buffer, now with the starve run too (run R3).
+- The testbench of commit 177fee8 passes all twelve runs in the simulator
+  and in Verilator, and the protocol models pass at two and four inputs per
+  buffer (`make model` on the same commit).
 
 Open:
 
-- Three of the plane's 30 drawn mutants survive (the bars allow four): an
-  inverted clock on the reset pipeline copy of tile 3, which only moves that
-  tile's reset release one edge earlier while it is idle; bit 27 of a 32-bit
-  drop counter, which no short run reaches; and the wait counter of input 5
-  for output 2 passing its limit, for which no run yet makes both inputs of
-  a group wait on one output at once.
+- Three of the plane's 30 drawn mutants survive (the bars allow four). No
+  run of the bench catches them, for reasons that are argued, not proved.
+  An inverted clock on the reset pipeline copy of tile 3 only moves that
+  tile's reset release one edge earlier, while the tile is idle and its
+  inputs are held silent until the configuration lands. Bit 27 of a 32-bit
+  drop counter is reached by no short run. The wait counter of input 5 for
+  output 2 running past its limit turns its reservation request into a
+  pulse, which is lost only if the partner holds the reservation at that
+  moment. With two inputs per buffer a wait can't reach the limit while the
+  partner holds it (at most 38 of 64 cycles, seen by a scratch monitor on
+  the counters in all twelve runs and 480 random trials). The starve run's
+  pair trials catch a hand-made copy of this mutant at four inputs per
+  buffer.
+- The protocol model serves two held reservations of one input lower output
+  first, where the RTL's scheduler goes round-robin from its last grant, so
+  the model does not cover that order.
 - The sizes of the requirements (about 25,000 instances in the tile) are
   estimates that the planned logic does not reach; the specification records
   the measured sizes, and nothing is padded.

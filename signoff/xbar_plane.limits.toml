@@ -58,3 +58,7 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_output_cells_per_kcycle"
 min = 125.0                     # one cell per eight cycles at every output
+
+[[goal]]
+figure = "die_area_um2"
+max = 80000.0                   # outline at RTL freeze: 100 x 800 um, eight 100 um tile pitches by two 50 um bump pitches

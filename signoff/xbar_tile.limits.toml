@@ -1,7 +1,7 @@
 # Crosspoint tile: logic only, hardened once and placed eight times.
 kind = "block"
 kit = "asap7"
-cells = 50000                   # twice the estimate of 25,000 instances
+cells = 16000                   # twice the 7,726 cells of the first synthesis at two inputs per buffer; the 25,000 of the statement was an estimate
 
 [limits]
 ir_drop_pct = 0.8               # 1.0% share of 3% of 0.70 V at 1.25x the power-virus load, judged at the virus load
@@ -25,3 +25,7 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 4432.4                    # outline at RTL freeze: 46.17 x 96 um, 52% starting utilization at a 100 um tile pitch

@@ -835,9 +835,16 @@ same testbench with one tile as the instance, and by a tile bench of its own.
    * - run or check
      - shows
    * - tile bench
-     - slot allocation, head advance and free, and the no-gap rule on one
-       tile, and a reset on the last beat of a cell of each buffer, which
-       leaves no credit pulse
+     - slot allocation, head advance and free, each ``xp_credit`` pulse in
+       the cycle of its cell's last beat on ``out_*``, and the no-gap rule
+       on one tile, and a reset on the last beat of a cell of each buffer,
+       which leaves no credit pulse
+   * - tile bench, ``+test=reset``
+     - a reset of minimum length while every buffer holds cells and a
+       credit is owed to the top, on the edge that frees a slot of each
+       buffer and on an earlier beat, with ``xp_credit`` low after every
+       edge of it, then a cell from every input in the first cycle after
+       it
    * - bench built at 4 inputs per buffer
      - sustained and hot-spot figures at 4, four first cells to one output
        with the scoreboard and the count and slot assertions, and the starve

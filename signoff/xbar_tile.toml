@@ -70,8 +70,8 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 workload = "test=virus"
 
 # TILE BENCH
-# The tile alone: crossing latency, its share of the credit loop, and random cells.
+# The tile alone: crossing latency, its share of the credit loop, random cells and resets in mid-traffic.
 [[extra_bench]]
 top = "xbar_tile_tb"
 files = ["tb/xbar_tb_pkg.sv", "tb/xbar_tile_tb.sv"]
-plusargs = ["+test=latency", "+test=loop", "+test=random"]
+plusargs = ["+test=latency", "+test=loop", "+test=random", "+test=reset"]

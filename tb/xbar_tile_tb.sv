@@ -8,6 +8,7 @@ module xbar_tile_tb;
   localparam int CROSSING = 4;                // first beat on sp_* in cycle s, on out_* in cycle s + 4
   localparam int CROSSING_BOUND = 5;
   localparam int TOP_RESPONSE = 5;            // xp_credit in cycle c, next SOC on sp_* in cycle c + 5
+  localparam realtime RESET_HOLD = 40.0;      // 4 pclk periods, the specification's minimum
   localparam int ERROR_STOP = 100;
 
   // CLOCK AND PORTS
@@ -109,6 +110,9 @@ module xbar_tile_tb;
       fail($sformatf("xp_credit %b out_valid %b", xp_credit, out_valid));
       return;
     end
+    if (xp_credit !== credit_model()) begin
+      fail($sformatf("xp_credit %b, model %b", xp_credit, credit_model()));
+    end
 
     for (int g = 0; g < BUFFERS; g++) begin
       if (xp_credit[g]) begin
@@ -154,6 +158,15 @@ module xbar_tile_tb;
       finish_cell();
     end
   endtask
+
+  // A slot is freed, and its buffer's credit pulses, in the cycle of its cell's last beat on out_*
+  function automatic logic [BUFFERS-1:0] credit_model();
+    logic [BUFFERS-1:0] due = '0;
+    if (out_valid === 1'b1 && out_busy && out_beat == BEATS - 1) begin
+      due[int'(out_cell[58:56]) / INPUTS_PER_BUFFER] = 1'b1;
+    end
+    return due;
+  endfunction
 
   task automatic finish_cell();
     int source = int'(out_cell[58:56]);
@@ -342,19 +355,8 @@ module xbar_tile_tb;
     end
   endtask
 
-  // A reset whose first edge loads the last beat of a cell of buffer g. The slot is cleared by
-  // the reset, not freed by the read, so that edge gives no credit pulse, and every output is
-  // low from it until traffic starts again.
-  task automatic reset_on_last_beat(int g);
-    watch_buffer = g;
-    watch_start = -1;
-    random_traffic(6);
-    do begin
-      @(posedge clk);
-      #(clk_period / 4.0);
-    end while (watch_start < 0 || cycle < watch_start + BEATS - 2);
-    watch_buffer = -1;
-    rst_n = 1'b0;
+  // The top's share of a reset, which idles the spine, loses the cells in flight and fills every counter
+  function automatic void clear_bench();
     running = 0;
     out_busy = 0;
     for (int j = 0; j < PORTS; j++) begin
@@ -368,6 +370,27 @@ module xbar_tile_tb;
       credits_seen[b] = 0;
       cells_out[b] = 0;
     end
+  endfunction
+
+  // Waits until the edge before the one that loads beat position of buffer g's next cell into out_*
+  task automatic wait_for_beat(int g, int position);
+    watch_buffer = g;
+    watch_start = -1;
+    do begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+    end while (watch_start < 0 || cycle < watch_start + position - 1);
+    watch_buffer = -1;
+  endtask
+
+  // A reset whose first edge loads the last beat of a cell of buffer g. The slot is cleared by
+  // the reset, not freed by the read, so that edge gives no credit pulse, and every output is
+  // low from it until traffic starts again.
+  task automatic reset_on_last_beat(int g);
+    random_traffic(6);
+    wait_for_beat(g, BEATS - 1);
+    rst_n = 1'b0;
+    clear_bench();
     repeat (3) begin
       @(posedge clk);
       #(clk_period / 4.0);
@@ -395,6 +418,85 @@ module xbar_tile_tb;
     end
   endtask
 
+  // RESET IN MID-TRAFFIC
+  // Every input floods this tile with a top response longer than a cell, so every buffer holds
+  // cells and a credit is owed to the top when rst_n asserts for the minimum length. Its first
+  // edge loads beat position of a cell of buffer g. Every input offers a cell in the first cycle
+  // after the reset, which fills every slot again.
+  task automatic reset_in_traffic(int g, int position);
+    string held = "";
+    int owed = 0;
+    int warm_up = delivered + BUFFERS;
+    longint first_cycle;
+    int edges = 0;
+    xbar_cell offered [PORTS];
+
+    response = TOP_RESPONSE + 4 + $urandom_range(4);
+    for (int j = 0; j < PORTS; j++) begin
+      for (int k = 0; k < 8; k++) begin
+        void'(add_cell(j, int'(tile_index)));
+      end
+    end
+    while (delivered < warm_up) @(posedge clk);
+    wait_for_beat(g, position);
+
+    for (int b = 0; b < BUFFERS; b++) begin
+      held = $sformatf("%s %0d", held, expected[b].size());
+      owed += returns[b].size();
+      if (expected[b].size() == 0) begin
+        fail($sformatf("bench: buffer %0d holds no cell at the reset", b));
+      end
+    end
+    if (owed == 0) begin
+      fail("bench: no credit is owed to the top at the reset");
+    end
+
+    // Outputs are judged after every edge that samples rst_n low
+    rst_n = 1'b0;
+    clear_bench();
+    fork
+      begin
+        #(RESET_HOLD);
+        for (int j = 0; j < PORTS; j++) begin
+          offered[j] = add_cell(j, int'(tile_index));
+        end
+        first_cycle = cycle + 1;
+        rst_n = 1'b1;
+        running = 1;
+      end
+    join_none
+    forever begin
+      @(posedge clk);
+      if (rst_n) break;
+      edges++;
+      #(clk_period / 4.0);
+      if (xp_credit !== credit_model() || out_valid !== 1'b0) begin
+        fail($sformatf("xp_credit %b, model %b, out_valid %b on edge %0d of the reset", xp_credit, credit_model(),
+                       out_valid, edges));
+      end
+    end
+    $display("tile reset on beat %0d of buffer %0d: cells held%s, credits owed %0d, %0d edges in reset",
+             position, g, held, owed, edges);
+
+    #(clk_period / 4.0);
+    for (int j = 0; j < PORTS; j++) begin
+      if (offered[j].last_cycle != first_cycle) begin
+        fail($sformatf("bench: %s started in cycle %0d, not in the first cycle %0d after the reset", offered[j].name(),
+                       offered[j].last_cycle, first_cycle));
+      end
+    end
+    random_traffic(4);
+    drain(2000);
+  endtask
+
+  // Two resets per buffer: on the edge that frees a slot and on an earlier beat
+  task automatic test_reset();
+    for (int g = 0; g < BUFFERS; g++) begin
+      reset_in_traffic(g, BEATS - 1);
+      reset_in_traffic(g, 2 + $urandom_range(BEATS - 4));
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -414,6 +516,7 @@ module xbar_tile_tb;
       "latency": test_latency();
       "loop":    test_loop();
       "random":  test_random();
+      "reset":   test_reset();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

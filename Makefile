@@ -99,13 +99,13 @@ $(BUILD)/%/equiv.proved: $(BUILD)/%/equiv.inputs $(BUILD)/%/3_2_scan_stitch.odb
 
 # LAYOUT TARGETS
 $(BUILD)/%/layout_targets.inputs: FORCE
-	$(call stamp,checks/layout_targets.tcl $(call settings,$*),$(VIEWER_VERSION))
+	$(call stamp,checks/layout_targets.tcl signoff/pending $(call settings,$*),$(VIEWER_VERSION))
 
 $(BUILD)/%/reports/layout_targets.rpt: $(BUILD)/%/layout_targets.inputs $(BUILD)/%/3_3_detail_place.odb
 	@echo "$*: layout targets"
-	@SETTINGS=flow/$*.cfg.tcl PLACED_DEF=$(BUILD)/$*/3_3_detail_place.def SWAP_DEF=$(BUILD)/$*/2_2_scan_swap.def \
+	@DESIGN=$* SETTINGS=flow/$*.cfg.tcl PLACED_DEF=$(BUILD)/$*/3_3_detail_place.def SWAP_DEF=$(BUILD)/$*/2_2_scan_swap.def \
 	    REPORT=$@.new $(ODB_RUN) checks/layout_targets.tcl > $(BUILD)/$*/logs/layout_targets.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL) ' $(BUILD)/$*/logs/layout_targets.log; \
+	    status=$$?; grep -E '^(PASS|FAIL|MISS) ' $(BUILD)/$*/logs/layout_targets.log; \
 	    if [ $$status -ne 0 ]; then tail -n 3 $(BUILD)/$*/logs/layout_targets.log; exit 1; fi
 	@mv $@.new $@
 
@@ -189,13 +189,20 @@ test-checks: $(BUILD)/xbar_tile/3_3_detail_place.odb $(BUILD)/xbar_tile/3_2_scan
 	@SETTINGS=flow/xbar_tile.cfg.tcl PLACED_DEF=$(BUILD)/xbar_tile/3_3_detail_place.def \
 	    BAD_DEF=$(BUILD)/xbar_tile/tests/pin_on_east_edge.def $(ODB_RUN) tests/cases/pin_on_east_edge.tcl \
 	    > $(BUILD)/xbar_tile/tests/pin_on_east_edge.log 2>&1
-	@if SETTINGS=flow/xbar_tile.cfg.tcl PLACED_DEF=$(BUILD)/xbar_tile/tests/pin_on_east_edge.def \
+	@if DESIGN=xbar_tile SETTINGS=flow/xbar_tile.cfg.tcl PLACED_DEF=$(BUILD)/xbar_tile/tests/pin_on_east_edge.def \
 	    SWAP_DEF=$(BUILD)/xbar_tile/2_2_scan_swap.def REPORT=$(BUILD)/xbar_tile/tests/pin_on_east_edge.rpt \
 	    $(ODB_RUN) checks/layout_targets.tcl >> $(BUILD)/xbar_tile/tests/pin_on_east_edge.log 2>&1; then \
 	    echo "pin_on_east_edge: the layout check passed a pin on the wrong edge"; exit 1; fi
 	@grep -q '^FAIL pin_sides .*sp_data\[0\]' $(BUILD)/xbar_tile/tests/pin_on_east_edge.rpt \
 	    || { echo "pin_on_east_edge: the layout check failed for another reason"; exit 1; }
 	@echo "pin_on_east_edge: layout check fails as it must"
+	@if DESIGN=xbar_tile PENDING=/dev/null SETTINGS=flow/xbar_tile.cfg.tcl PLACED_DEF=$(BUILD)/xbar_tile/3_3_detail_place.def \
+	    SWAP_DEF=$(BUILD)/xbar_tile/2_2_scan_swap.def REPORT=$(BUILD)/xbar_tile/tests/outline_unlisted.rpt \
+	    $(ODB_RUN) checks/layout_targets.tcl > $(BUILD)/xbar_tile/tests/outline_unlisted.log 2>&1; then \
+	    echo "outline_unlisted: the layout check passed the outline with no pending row"; exit 1; fi
+	@grep -q '^FAIL aspect ' $(BUILD)/xbar_tile/tests/outline_unlisted.rpt \
+	    || { echo "outline_unlisted: the layout check failed for another reason"; exit 1; }
+	@echo "outline_unlisted: layout check fails as it must on an unlisted outline miss"
 	@if $(call flow_env,xbar_tile) STAGE=3_2_scan_stitch MODE=func SDC=tests/cases/unmatched_constraint.sdc \
 	    REPORT=$(BUILD)/xbar_tile/tests/unmatched_constraint.rpt $(PNR_RUN) flow/integrity.tcl \
 	    > $(BUILD)/xbar_tile/tests/unmatched_constraint.log 2>&1; then \
@@ -332,7 +339,7 @@ signoff:
 	              "check-reset-x LEVEL=plane RESET_X_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=plane SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
-	              hierarchy-plane vt-mix-plane power-ratio ir-maps bench-ipb4; do \
+	              hierarchy-plane vt-mix-plane power-ratio ir-maps bench-ipb4 instance-counts; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

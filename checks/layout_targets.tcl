@@ -61,17 +61,18 @@ set multiple [expr {abs($pitch / $bump_pitch - round($pitch / $bump_pitch)) < 1e
 judge pitch [expr {$multiple && [lsearch -real $pitch_choices $pitch] >= 0 && $channel <= $channel_max}] \
     [format "height %.3f + channel %.3f = pitch %.3f um, bumps at %.0f, channel at most %.0f" $height $channel $pitch $bump_pitch $channel_max]
 
-# Each other pitch gets the outline of the same core area and margins.
+# The target ratio holds within its tolerance. The best that the other
+# pitches give, for the same core area and margins, is reported beside it.
 set aspect [expr {$height / $width}]
-set nearest 1
+set others {}
 foreach other [lsearch -all -inline -not -real $pitch_choices $pitch] {
     set other_height [expr {$other - $channel}]
     set other_width [expr {$core_area / ($other_height - 2 * $core_margin) + 2 * $core_margin}]
-    if {abs($other_height / $other_width - $target_aspect) < abs($aspect - $target_aspect) - 1e-3} {
-        set nearest 0
-    }
+    lappend others [format "%.2f:1 at %.0f um" [expr {$other_height / $other_width}] $other]
 }
-judge aspect $nearest [format "%.3f x %.3f um, %.2f:1, nearest %.1f:1 of the pitches %s" $width $height $aspect $target_aspect $pitch_choices]
+judge aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+    [format "%.3f x %.3f um, %.2f:1, target %.1f:1 +- %.1f; other pitches: %s" $width $height $aspect \
+        $target_aspect $aspect_tolerance [join $others {, }]]
 
 # PIN SIDES
 set expected {}
@@ -304,18 +305,47 @@ judge scan_chains [expr {![llength $faults]}] \
     [expr {[llength $faults] ? [join $faults {; }] : "$scan_chains chains of [join $lengths {, }] flops"}]
 
 # VERDICT
+# A missed target listed in the pending file under DESIGN.ITEM is reported
+# as a listed miss. A listed target that is met fails, so the row goes.
+set listed {}
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set stream [open $pending_file]
+    foreach row [split [read $stream] \n] {
+        if {[regexp {^\s*([^\s:#]+)\.([^\s:.]+)\s+(\S.*)$} $row -> name item reason] && $name eq $::env(DESIGN)} {
+            dict set listed $item $reason
+        }
+    }
+    close $stream
+}
 set failed 0
 set report [open $::env(REPORT) w]
 foreach result $results {
     lassign $result item verdict detail
+    if {[dict exists $listed $item]} {
+        if {$verdict eq "FAIL"} {
+            set verdict MISS
+            append detail " (listed: [dict get $listed $item])"
+        } else {
+            set verdict FAIL
+            append detail " (met, but listed in $pending_file)"
+        }
+        dict unset listed $item
+    }
     set line [format "%-4s %-15s %s" $verdict $item $detail]
     puts $line
     puts $report $line
     incr failed [expr {$verdict eq "FAIL"}]
+}
+dict for {item reason} $listed {
+    set line [format "FAIL %-15s listed in %s, but no such target" $item $pending_file]
+    puts $line
+    puts $report $line
+    incr failed
 }
 close $report
 if {$failed} {
     puts "$failed of [llength $results] layout targets missed"
     exit 1
 }
-puts "all [llength $results] layout targets met"
+puts "all [llength $results] layout targets met or listed"

@@ -421,13 +421,15 @@ synthesis of the tile. We take the flop area at the DFFHQNx1 footprint
      - 30.1 x 146.0 um, 4.9:1
      - 18.4 x 146.0 um, 8.0:1
 
-So we expect a 100 um pitch and an outline of about 45 x 96 um at 2.1:1, with
-347 rows. The ratio falls short of 3:1 because the tile is smaller than the
-requirements estimated, and a taller tile would need the 150 um pitch, which
-lands further from 3:1 and costs two cycles of credit loop. The floorplan
-step computes the outline from the synthesized netlist by this rule and
-reports it, and the scan swap step fails if utilization leaves 52% by more
-than one point. The first placed run of the tile sets the final outline.
+The target is a tall rectangle of about 3:1, which we take as 2.7:1 to
+3.3:1. The floorplan step computes the outline from the synthesized netlist
+by the rule above, and the scan swap step fails if utilization leaves 52% by
+more than one point. The routed tile is 46.17 x 96 um at 100 um pitch,
+2.08:1, so the ratio target is missed. At 52% the logic needs about
+4,430 um2, and a pitch that is a multiple of 50 um with a channel of at most
+10 um gives only 1.8 to 2.3:1 at 100 um or 4.4 to 5.1:1 at 150 um. The
+layout target check fails on the ratio, and the miss stands as a listed row
+of the pending file.
 
 Tile placement and pins
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,6 +24,7 @@ set pitch_choices {100.0 150.0}
 set channel 4.0                     ;# between stacked tiles
 set channel_max 10.0
 set target_aspect 3.0               ;# height over width
+set aspect_tolerance 0.3            ;# "about 3:1" reads as 2.7:1 to 3.3:1
 set core_margin 1.08                ;# die edge to core on every side
 set band_utilization 70.0           ;# capture and output register bands
 set routing_layers {M1 M6}          ;# every wire of the tile, rails included

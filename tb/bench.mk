@@ -13,6 +13,10 @@ BENCH_TB    := tb/xbar_tb_pkg.sv tb/xbar_ref_model.sv tb/xbar_linecard.sv tb/xba
 TILE_RTL    := $(sort $(wildcard rtl/xbar_tile*.sv)) rtl/xbar_clock_gate.sv
 TILE_TB     := tb/xbar_tb_pkg.sv tb/xbar_tile_tb.sv
 
+# Checks on the plane's internal state are bound in here. The sign-off's bench must stand on the
+# ports alone, so they stay out of it and out of its mutant runs.
+BENCH_CHECKS := tb/xbar_plane_checks.sv
+
 VERILATOR             ?= verilator
 BENCH_VERILATOR_FLAGS := --binary --timing -Wno-fatal -j 4
 
@@ -27,22 +31,22 @@ else \
 fi
 endef
 
-.PHONY: bench bench-verilator bench-sim bench-ipb4
+.PHONY: bench bench-verilator bench-sim bench-ipb4 bench-long
 
 bench: bench-verilator bench-sim
 
 # FILE LISTS
-$(BENCH_DIR)/plane.f: $(BENCH_RTL) $(BENCH_TB) rtl/xbar_pkg.sv
+$(BENCH_DIR)/plane.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS) rtl/xbar_pkg.sv
 	mkdir -p $(@D)
-	printf '%s\n' rtl/xbar_pkg.sv $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) > $@
+	printf '%s\n' rtl/xbar_pkg.sv $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_CHECKS) > $@
 
 $(BENCH_DIR)/tile.f: $(TILE_RTL) $(TILE_TB) rtl/xbar_pkg.sv
 	mkdir -p $(@D)
 	printf '%s\n' rtl/xbar_pkg.sv $(TILE_RTL) $(BENCH_CELLS) $(TILE_TB) > $@
 
-$(BENCH_DIR)/plane-vl.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_VL_CELLS) rtl/xbar_pkg.sv
+$(BENCH_DIR)/plane-vl.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS) $(BENCH_VL_CELLS) rtl/xbar_pkg.sv
 	mkdir -p $(@D)
-	printf '%s\n' rtl/xbar_pkg.sv $(BENCH_RTL) $(BENCH_VL_CELLS) $(BENCH_TB) > $@
+	printf '%s\n' rtl/xbar_pkg.sv $(BENCH_RTL) $(BENCH_VL_CELLS) $(BENCH_TB) $(BENCH_CHECKS) > $@
 
 $(BENCH_DIR)/tile-vl.f: $(TILE_RTL) $(TILE_TB) $(BENCH_VL_CELLS) rtl/xbar_pkg.sv
 	mkdir -p $(@D)
@@ -88,14 +92,29 @@ bench-sim: $(BENCH_DIR)/plane.f $(BENCH_DIR)/tile.f
 # spot run opens with the first cell of every input to one output in the same cycle. The starve
 # run is here too, because only a group of four has members left to flood an output while two
 # others starve on it.
-bench-ipb4: $(BENCH_RTL) $(BENCH_TB)
+bench-ipb4: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS)
 	mkdir -p $(BENCH_DIR)/ipb4
 	sed 's/localparam int INPUTS_PER_BUFFER = 2;/localparam int INPUTS_PER_BUFFER = 4;/' rtl/xbar_pkg.sv > $(BENCH_DIR)/ipb4/xbar_pkg.sv
 	grep -q 'INPUTS_PER_BUFFER = 4;' $(BENCH_DIR)/ipb4/xbar_pkg.sv
-	printf '%s\n' $(BENCH_DIR)/ipb4/xbar_pkg.sv $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_DIR)/ipb4/plane.f
+	printf '%s\n' $(BENCH_DIR)/ipb4/xbar_pkg.sv $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_CHECKS) > $(BENCH_DIR)/ipb4/plane.f
 	@rm -f $(BENCH_DIR)/ipb4/*.failed
 	@for run in $(IPB4_RUNS); do \
 	  $(call bench_run,$(SIM_RUN) $(SIM_FILE_LIST) $(BENCH_DIR)/ipb4/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/ipb4/$$run.log); \
 	done
 	@grep -h '^FIGURE\|^hotspot\|^starve' $(BENCH_DIR)/ipb4/sustained.log $(BENCH_DIR)/ipb4/hotspot.log $(BENCH_DIR)/ipb4/starve.log
+	@grep -h '^reservations' $(BENCH_DIR)/ipb4/starve.log
 	@! ls $(BENCH_DIR)/ipb4/*.failed > /dev/null 2>&1
+
+# LONG RUNS
+# Runs far past the time budget of the sign-off's bench, in the simulator only. The drops run
+# counts 2^27 drops on every input and takes about half an hour.
+BENCH_LONG_RUNS := drops
+
+bench-long: $(BENCH_DIR)/plane.f
+	@mkdir -p $(BENCH_DIR)/long
+	@rm -f $(BENCH_DIR)/long/*.failed
+	@for run in $(BENCH_LONG_RUNS); do \
+	  $(call bench_run,$(SIM_RUN) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/long/$$run.log); \
+	done
+	@grep -h '^drops' $(BENCH_DIR)/long/drops.log
+	@! ls $(BENCH_DIR)/long/*.failed > /dev/null 2>&1

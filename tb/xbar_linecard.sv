@@ -81,6 +81,16 @@ package xbar_linecard_pkg;
       return item;
     endfunction
 
+    // A credit spent on a lone SOC beat
+    function bit spend_credit(longint now);
+      if (ready.size() == 0 || ready[0] > now) begin
+        return 0;
+      end
+      void'(ready.pop_front());
+      held--;
+      return 1;
+    endfunction
+
     function bit busy();
       return current != null || queue.size() > 0;
     endfunction

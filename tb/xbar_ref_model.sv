@@ -72,6 +72,8 @@ package xbar_ref_model_pkg;
     longint must_from;
     longint may_from;
     longint reset_cycle = -1;
+    longint flood_first [PORTS] = '{default: -1};
+    longint flood_last [PORTS];
 
     // REGISTERS
     bit [7:0] enable_reg = 8'hFF;
@@ -176,6 +178,40 @@ package xbar_ref_model_pkg;
           accepted[port]++;
         end
         receiving[port] = 0;
+      end
+    endfunction
+
+    // SOC FLOOD
+    // Lone SOC beats on consecutive cycles each break the cell that the one before opened. Of their
+    // sticky events only the first and the last are listed, which is all a snapshot after the
+    // flood asks about.
+    function void flood_soc(int port);
+      link_held[port]--;
+      if (receiving[port]) begin
+        dropped[port]++;
+        returns_due[port].push_back(cycle + DROP_CREDIT_SLACK);
+        if (flood_first[port] < 0) begin
+          flood_first[port] = cycle;
+        end
+        flood_last[port] = cycle;
+      end
+      receiving[port] = 1;
+      receiving_maybe[port] = 0;
+      beats[port] = 1;
+      soc_cycle[port] = cycle;
+    endfunction
+
+    function void flood_end();
+      for (int i = 0; i < PORTS; i++) begin
+        if (flood_first[i] >= 0) begin
+          add_sticky(i, flood_first[i]);
+        end
+      end
+      for (int i = 0; i < PORTS; i++) begin
+        if (flood_first[i] >= 0) begin
+          add_sticky(i, flood_last[i]);
+          flood_first[i] = -1;
+        end
       end
     endfunction
 

@@ -165,6 +165,10 @@ module xbar_tb;
   longint rotation_due [longint];
   int last_pick [PORTS] = '{default: PORTS - 1};
 
+  // SOC flood of the drop counter run
+  bit [PORTS-1:0] flooding = '0;
+  bit [PORTS-1:0] flood_beat = '0;    // the beat driven last cycle is a flood SOC
+
   // CLOCKS
   // pclk starts once its phase is drawn, so that no edge of it meets an edge of clk.
   initial begin
@@ -546,7 +550,9 @@ module xbar_tb;
       return;
     end
     for (int i = 0; i < PORTS; i++) begin
-      if (rx_valid[i]) begin
+      if (rx_valid[i] && flood_beat[i]) begin
+        model.flood_soc(i);
+      end else if (rx_valid[i]) begin
         model.rx_beat(i, rx_soc[i], rx_dest[i*DEST_W +: DEST_W], rx_data[i*DATA_W +: DATA_W],
                       credit_silent() || !credit_allowed[i]);
       end
@@ -563,6 +569,7 @@ module xbar_tb;
       bit start;
       logic [DEST_W-1:0] dest;
       logic [DATA_W-1:0] data;
+      flood_beat[i] = 0;
       if (!reset_seen || !rst_n || edges_since_rise <= 3) begin
         valid = garbage_in_reset ? 1'($urandom()) : 1'b0;
         start = 1'($urandom());
@@ -572,6 +579,12 @@ module xbar_tb;
           valid = 1;
           start = 1;
         end
+      end else if (flooding[i] && !linecard[i].busy()) begin
+        valid = linecard[i].spend_credit(cycle);
+        start = 1;
+        dest = DEST_W'(i);
+        data = 64'(cycle);
+        flood_beat[i] = valid;
       end else begin
         // The handle is compared through a bit, because Verilator got the comparison wrong here
         in_progress = linecard[i].current;
@@ -610,6 +623,10 @@ module xbar_tb;
   task automatic finish_run();
     $display("test %s seed %0d: %0d cycles, %0d cells delivered, %0d errors", test_name, seed, cycle,
              model.delivered, error_count);
+    if (bound_checks) begin
+      $display("reservations: %0d taken, a head waited at most %0d cycles behind another input's, %0d cycles at the limit",
+               reservations_taken, wait_behind_worst, wait_behind_limit);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2044,6 +2061,43 @@ module xbar_tb;
     idle_snapshot();
   endtask
 
+  // DROP COUNTERS
+  // Every input sends a lone SOC in each cycle in which it holds a credit, so that each SOC breaks
+  // the cell that the one before opened, until every drop counter has passed bit 27. The plane
+  // counts at most one drop per input and cycle, so this takes over 2^27 cycles, far more than
+  // the runs of the sign-off can give.
+  task automatic test_drops();
+    longint target = (64'd1 << 27) + 16;
+    longint lowest;
+
+    power_up();
+    set_turnaround(1, 1);
+    idle_snapshot();
+    flooding = '1;
+    do begin
+      @(posedge clk);
+      lowest = model.dropped[0];
+      for (int i = 1; i < PORTS; i++) begin
+        if (model.dropped[i] < lowest) lowest = model.dropped[i];
+      end
+    end while (lowest < target);
+    flooding = '0;
+    wait_cycles(2);
+    model.flood_end();
+
+    // the next SOC breaks the last open cell, and good cells follow
+    for (int i = 0; i < PORTS; i++) begin
+      void'(linecard[i].add_cell((i + 1) % PORTS));
+      void'(linecard[i].add_cell($urandom_range(PORTS - 1)));
+    end
+    drain(1000);
+    idle_credit_check();
+    idle_snapshot();
+    for (int i = 0; i < PORTS; i++) begin
+      $display("drops: input %0d dropped %0d cells (0x%08h)", i, model.dropped[i], model.dropped[i]);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2066,6 +2120,7 @@ module xbar_tb;
       "resets":    watchdog_cycles = 40000;
       "apb":       watchdog_cycles = 50000;
       "starve":    watchdog_cycles = 55000;
+      "drops":     watchdog_cycles = (64'd1 << 27) + 100000;
       default:     watchdog_cycles = 20000;
     endcase
 
@@ -2082,6 +2137,7 @@ module xbar_tb;
       "hotspot":   test_hotspot();
       "apb":       test_apb();
       "starve":    test_starve();
+      "drops":     test_drops();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -9,6 +9,13 @@ package xbar_tb_pkg;
   int unsigned error_count = 0;
   int unsigned print_limit = 25;
 
+  // BOUND CHECKS
+  // Set only where the bench targets bind checks into the plane
+  bit bound_checks = 0;
+  int reservations_taken = 0;
+  int wait_behind_worst = 0;        // longest head wait while another member held the reservation
+  int wait_behind_limit = 0;        // cycles of such a wait at the limit
+
   // CELL IDENTITY
   localparam logic [3:0] TAG_MARK = 4'hA;
   localparam int CELL_W = BEATS * DATA_W;

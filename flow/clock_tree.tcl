@@ -9,6 +9,18 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 report_cts -out_file $reports_dir/4_1_clock_tree.cts.rpt
 
 # LEGALIZATION
+# Leaf buffers of neighbouring clusters and the clock gates came to abut,
+# and two such buffers on one rail segment made the tile's worst IR drop.
+# Padding spreads them as the tree is legalized.
+set clock_masters $clock_buffers
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match ICG* [$master getName]]} {
+            lappend clock_masters [$master getName]
+        }
+    }
+}
+set_placement_padding -masters $clock_masters -left $clock_cell_padding -right $clock_cell_padding
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 

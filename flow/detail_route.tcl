@@ -6,8 +6,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_tree_laye
 
 # ROUTE
 set markers_file $reports_dir/5_2_detail_route.drc.rpt
+# Signals start at M2. An M1 wire that the router laid over a cell's M1 pin
+# widened the metal around the cell's own V0, which the kit's deck forbids.
 detailed_route -output_drc $markers_file -verbose 1 \
-    -bottom_routing_layer [lindex $routing_layers 0] -top_routing_layer [lindex $routing_layers end]
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
 
 # MARKERS
 # The kit has no antenna rules, so the antenna check is a formality here.

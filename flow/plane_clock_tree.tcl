@@ -222,6 +222,19 @@ foreach inst $srams {
         [$buffer getName] [$leaf_driver getName] [[$nearest getInst] getName]]
 }
 close $report
+
+# LEGALIZATION
+# The tree's buffers and the clock gates are spread as they are legalized,
+# as in the tile.
+set clock_masters $clock_buffers
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match ICG* [$master getName]]} {
+            lappend clock_masters [$master getName]
+        }
+    }
+}
+set_placement_padding -masters $clock_masters -left $clock_cell_padding -right $clock_cell_padding
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 read_plane_constraints_with_tree

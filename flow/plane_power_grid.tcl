@@ -92,6 +92,30 @@ foreach strap $edge_straps {
         -pitch $m5_pitch -number_of_straps 1 -offset [expr {$x - $core_left}]
 }
 
+# BAND STRAPS
+# The SRAM clock buffers and the row ends east of each SRAM drew their
+# current along up to 2.7 um of M1 and M2 rail to the next strap of their
+# rail. In a band there, a second set of M5 straps, a quarter pitch over,
+# leaves at most 2 um. The same band over the trunk west of the tiles
+# crowded the spine's way into the tile column and cost it 40 ps of setup,
+# and it is left out: the trunk buffers' drop did not change with it.
+set bands {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set edge [microns [[$inst getBBox] xMax]]
+        dict set bands $edge [expr {$edge + $sram_m5_band}]
+    }
+}
+set band_first [expr {$core_left + $m5_offset + $m5_pitch / 4}]
+dict for {start end} $bands {
+    set first [expr {$band_first + $m5_pitch * ceil(($start - $band_first) / $m5_pitch)}]
+    set straps [expr {int(floor(($end - $first) / $m5_pitch)) + 1}]
+    if {$straps > 0} {
+        add_pdn_stripe -grid core_grid -layer M5 -width $m5_width -pitch $m5_pitch \
+            -offset [expr {$first - $core_left}] -number_of_straps $straps
+    }
+}
+
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
@@ -101,13 +125,17 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $cut_pitch_v8
 
 # SRAM GRID
 # Each SRAM draws its current through its M4 pins. Dense M5 straps cross them,
-# and dense M6 straps over the SRAM gather it for the core grid's M7 straps.
+# dense M6 straps over the SRAM gather it, and dense M7 straps take it up to
+# every M8 strap that crosses the SRAM. With only the core grid's M7, half of
+# the SRAM's VDD current ran up to 20 um on one or two M7 straps.
 define_pdn_grid -name sram_grid -macro -cells $sram_master -voltage_domains CORE
 add_pdn_stripe -grid sram_grid -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset $m5_offset
 add_pdn_stripe -grid sram_grid -layer M6 -width $sram_m6_width -pitch $sram_m6_pitch -offset $sram_m6_offset
+add_pdn_stripe -grid sram_grid -layer M7 -width $sram_m7_width -pitch $sram_m7_pitch -offset $sram_m7_offset
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
 add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid sram_grid -layers {M7 M8} -cut_pitch $cut_pitch_v7
 
 # TILE GRID
 # The tile brings its own grid up to M6 pins; the top only drops M7 onto them.

@@ -14,8 +14,10 @@ check_placement -verbose
 
 # ROUTE THE CHANGES
 set markers_file $reports_dir/5_3_route_repair.drc.rpt
+# Signals start at M2. An M1 wire that the router laid over a cell's M1 pin
+# widened the metal around the cell's own V0, which the kit's deck forbids.
 detailed_route -output_drc $markers_file -verbose 1 \
-    -bottom_routing_layer [lindex $routing_layers 0] -top_routing_layer [lindex $routing_layers end]
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
 set markers [route_markers $markers_file]
 set report [open $reports_dir/5_3_route_repair.rpt w]
 puts $report "router markers $markers"

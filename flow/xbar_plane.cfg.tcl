@@ -85,13 +85,13 @@ set vss_bump_offset {25.0 25.0}
 set bump_pad 16.0                   ;# pad side, for the feed points on the straps below it
 set bump_straps {-4.0 0.0 4.0}      ;# M9 and M8 straps of one bump, from its centre
 # The SRAMs lie under the VDD bump column and 30 um from the VSS one, so VSS
-# carries their current that far on M8. Between the bump straps VSS gets
-# three more M8 and M9 straps per bump pitch, spaced so that the SRAM rows
-# lie under five of them, and VDD one more. pdngen dropped straps that came
-# within 1.8 um of the other rail's, which bounds the count.
-set mesh_straps {VDD {15.333} VSS {8.0 12.5 17.0}}
+# carries their current that far on M8, which set most of its drop there.
+# Between the bump straps VSS gets five more M8 and M9 straps per bump pitch
+# and VDD one more, every strap at least 4 um from the next. pdngen dropped
+# every other strap at 2 um gaps, which bounds the count and the width.
+set mesh_straps {VDD {16.7} VSS {8.0 12.5 17.0 33.4 37.4}}
 set m9_width 1.6
-set m8_width 1.6
+set m8_width 1.9                     ;# the deck allows M8 at most 2 um wide
 set m7_width 0.544                    ;# the deck allows M7 at most 0.64 um wide
 set m7_pitch 5.4
 set m7_offset 2.7
@@ -101,6 +101,7 @@ set m6_offset 0.513
 set m5_width 0.12
 set m5_pitch 5.4
 set m5_offset 0.3
+set sram_m5_band 6.0                ;# east of each SRAM, a second set of M5 straps
 set edge_strap_inset 0.3            ;# row end to the edge of its own strap
 set edge_strap_reach 1.5            ;# a strap of the rail this close to a row end serves it
 set sram_m5_width 0.312             ;# over the SRAM M4 supply pins
@@ -108,6 +109,9 @@ set sram_m5_pitch 1.08
 set sram_m6_width 0.416
 set sram_m6_pitch 1.35
 set sram_m6_offset 0.3
+set sram_m7_width 0.544             ;# dense M7 over the SRAM down from the M8 straps
+set sram_m7_pitch 2.16
+set sram_m7_offset 0.5
 set rail_width 0.018
 set cut_pitch_v6 0.078              ;# V6 and V7 cuts 45 nm apart, as the deck wants
 set cut_pitch_v7 0.078
@@ -146,6 +150,7 @@ set clock_trunk_detour 1.1          ;# longest route against its pins' span
 set clock_trunk_access 10.0         ;# um on top, for the ways into the pins
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_cell_padding 8              ;# sites each side of a clock buffer or gate when the tree is legalized
 set clock_leaf_fanout 32
 set clock_skew_target 40            ;# the top's share of the hierarchy's 100 ps
 set clock_slew_target 60            ;# at SS, about 45 ps at TT

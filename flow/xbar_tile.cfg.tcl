@@ -79,6 +79,7 @@ set clock_wire_layers {M6 M5}       ;# horizontal, vertical
 # by that much.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_cell_padding 8              ;# sites each side of a clock buffer or gate when the tree is legalized
 set clock_leaf_fanout 64
 set clock_leaf_span 60              ;# widest sink cluster, um
 set clock_skew_target 20            ;# the tile's 30 ps share, less what routing adds

@@ -283,15 +283,15 @@ ci-tile: ci-flow equiv-tile check-tile test-checks
 include flow/plane.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks of both levels run side by side, with mutants and
-# coverage drawn from the tile's RTL; the plane's run in the whole sign-off. The tile's flow runs
-# through placement with its gate, equivalence and layout check, and each
-# level's constraints are held to its limits before routing: the tile on its
-# placed DEF, the plane on its synthesized netlist.
+# The function checks of both levels run side by side, each with the mutants
+# and coverage of its own RTL. The tile's flow runs through placement with
+# its gate, equivalence and layout check, and each level's constraints are
+# held to its limits before routing: the tile on its placed DEF, the plane
+# on its synthesized netlist.
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_CHECKS_xbar_tile ?= lock,design,bench,mutants,coverage
-CI_CHECKS_xbar_plane ?= lock,design,bench
+CI_CHECKS_xbar_plane ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early ci-own-checks
 ci: ci-function ci-tile ci-early ci-own-checks
@@ -339,7 +339,31 @@ signoff:
 	              "check-reset-x LEVEL=plane RESET_X_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=plane SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
-	              hierarchy-plane vt-mix-plane power-ratio ir-maps bench-ipb4 instance-counts; do \
+	              hierarchy-plane vt-mix-plane power-ratio ir-maps ir-hotspots bench-ipb4 instance-counts; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# HAND-OFF
+# Each level's views gathered in one folder: layout, abstract, Liberty and
+# SPEF at the slow (SS), typical (TT) and fast (FF) corners, the netlist with
+# its scan chains, and the constraints of both modes, with their checksums.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
+    $(foreach corner,slow typical fast,$(1).$(corner).lib $(1).$(corner).spef)
+
+.PHONY: handoff
+handoff:
+	@$(MAKE) --no-print-directory views-tile handoff-plane
+	@rm -rf $(HANDOFF_DIR)
+	@for level in xbar_tile xbar_plane; do \
+	    mkdir -p $(HANDOFF_DIR)/$$level; \
+	    for view in $(call HANDOFF_VIEWS,$$level); do \
+	        test -s $(BUILD)/$$level/out/$$view || { echo "handoff: $$level/out/$$view is missing"; exit 1; }; \
+	        cp $(BUILD)/$$level/out/$$view $(HANDOFF_DIR)/$$level/; \
+	    done; \
+	    ( cd $(HANDOFF_DIR)/$$level && sha256sum * > SHA256SUMS ); \
+	done
+	@echo "# Written by make handoff from commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ', with local changes')" \
+	    > $(HANDOFF_DIR)/COMMIT
+	@ls -l $(HANDOFF_DIR)/*

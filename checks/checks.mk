@@ -103,3 +103,12 @@ test-own-checks: $(OWN_BUILD)/xbar_tile/3_2_scan_stitch.odb
 	    || { echo "scan_swapped_links: the scan check failed for another reason"; cat $(swapped_dir)/scan_shift.log; exit 1; }
 	@echo "scan_swapped_links: scan shift check fails as it must"
 	@grep '^FAIL' $(swapped_dir)/scan_shift.rpt | sed 's/^/    /'
+
+# PLACED INSTANCES
+# Counted from the final DEF of each level, beside the synthesized netlists.
+.PHONY: instance-counts
+instance-counts:
+	@mkdir -p $(OWN_BUILD)/reports
+	@python3 -B checks/instance_counts.py --tile-def $(OWN_BUILD)/xbar_tile/6_1_finish.def \
+	    --plane-def $(OWN_BUILD)/xbar_plane/6_1_finish.def --tile-synth $(OWN_BUILD)/xbar_tile/1_synth.v \
+	    --plane-synth $(OWN_BUILD)/xbar_plane/1_synth.v --report $(OWN_BUILD)/reports/instance_counts.rpt

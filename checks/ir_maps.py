@@ -57,22 +57,15 @@ def write_vsrc(path, points, size, volts):
             file.write(f"{x:.4f}, {y:.4f}, {size:.4f}, {volts:.4f}\n")
 
 
-# SRAM VIEW
-# A run-time copy of the SRAM's Liberty with its power tables and leakage at
-# zero, so that the SRAM draws exactly its estimate.
-POWER_TABLE = re.compile(r"((?:rise|fall)_power\s*\([^)]*\)\s*\{[^}]*?values\s*\()([^)]*)(\))", re.S)
-
-
-def write_idle_liberty(source, path):
-    with open(source) as file:
-        text = file.read()
-    text, tables = POWER_TABLE.subn(lambda match: match.group(1) + re.sub(r"-?\d+(\.\d*)?(e-?\d+)?", "0",
-                                                                          match.group(2)) + match.group(3), text)
-    text, leakages = re.subn(r"(\bcell_leakage_power\s*:\s*)[-0-9.eE]+", r"\g<1>0", text)
-    if tables == 0 or leakages != 1:
-        raise CheckError(f"{source}: found {tables} power tables and {leakages} leakage figures")
-    with open(path, "w") as file:
-        file.write(text)
+# SRAM LOAD
+# Each SRAM draws its model's Liberty power at the virus load, plus the
+# power that the specification's limits add to each instance of it.
+def added_macro_mw(limits, master):
+    with open(limits, "rb") as file:
+        table = tomllib.load(file).get("power", {}).get("macro_mw", {})
+    if master not in table:
+        raise CheckError(f"{limits}: no power.macro_mw for {master}")
+    return float(table[master])
 
 
 # LANDINGS
@@ -324,7 +317,8 @@ def main():
     parser.add_argument("--supply", type=float, default=0.70)
     parser.add_argument("--power-net", default="VDD")
     parser.add_argument("--ground-net", default="VSS")
-    parser.add_argument("--sram-mw", type=float, default=2.0)
+    parser.add_argument("--limits", required=True, help="the plane's limits file, for the SRAM's added power")
+    parser.add_argument("--sram-master", default="fakeregfile_64x64")
     parser.add_argument("--source-size", type=float, default=1.6, help="side of a feed point's square, um")
     parser.add_argument("--landing-size", type=float, default=0.3, help="side of a tile feed's square, um")
     parser.add_argument("--picture-limit", type=int, default=200000)
@@ -362,20 +356,20 @@ def main():
             write_vsrc(os.path.join(arguments.work, f"plane.{net}.vsrc"),
                        [(x, y) for _, x, y in points[net]], arguments.source_size, volts)
             lines.append(f"INFO plane {net}: {len(points[net])} feed points from {arguments.sources}")
-        sram_lib = os.path.join(arguments.work, "sram_without_power.lib")
-        write_idle_liberty(arguments.sram_lib, sram_lib)
+        sram_added_mw = added_macro_mw(arguments.limits, arguments.sram_master)
+        lines.append(f"INFO each {arguments.sram_master} draws its Liberty power and {sram_added_mw:g} mW more")
         loads = os.path.join(arguments.work, "plane.loads.txt")
         with open(loads, "w") as file:
             for index in range(int(figures["tiles"])):
                 name = f"g_tile\\[{index}\\].u_tile"
                 file.write(f"{{{name}}} {1e-3 * figures[f'tile{index}_mw']:.6e}\n")
             for index in range(int(figures["tiles"])):
-                file.write(f"{{g_input\\[{index}\\].u_sram.u_macro}} {1e-3 * arguments.sram_mw:.6e}\n")
+                file.write(f"{{g_input\\[{index}\\].u_sram.u_macro}} {1e-3 * sram_added_mw:.6e} added\n")
         seconds = run_sessions(arguments, "plane", nets, dict(common, SETTINGS=arguments.plane_settings,
                                                       DEF=arguments.plane_def, SPEF=arguments.plane_spef,
                                                       TILE_LEF=arguments.tile_lef, TILE_LIB=arguments.tile_lib,
                                                       ACTIVITY_SCOPE="xbar_tb/dut", MACRO_POWERS=loads,
-                                                      SRAM_LIB=sram_lib))
+                                                      SRAM_LIB=arguments.sram_lib))
         lines.append(f"INFO plane session {seconds:.0f} s")
         if "plane" in arguments.levels:
             judge(arguments, "plane", nets, arguments.plane_limit_pct, lines, table,
@@ -406,7 +400,7 @@ def main():
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
     with open(arguments.report, "w") as report:
-        report.write("Static IR drop at the virus load, TT, SRAMs at their estimate\n\n")
+        report.write("Static IR drop at the virus load, TT, SRAM power estimated\n\n")
         report.write("\n".join(table + [""] + lines) + "\n")
         report.write(f"{'FAIL' if arguments.failed else 'PASS'} IR maps, {time.monotonic() - start:.0f} s\n")
     with open(arguments.report) as report:

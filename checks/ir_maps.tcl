@@ -72,29 +72,52 @@ if {$level eq "plane" && $power_net in $::env(NETS)} {
 }
 
 # MACRO LOADS
-# A tile draws its own measured power and an SRAM its estimate. The analysis
-# adds a set power to the timer's own power of the instance, so that share is
-# taken off. The SRAM is read from a copy of its Liberty without power, as its
-# model's clock pins alone gave 5.5 mW each at 1 GHz.
+# A tile draws its own measured power. The analysis adds a set power to the
+# timer's own power of the instance, so that share is taken off. An SRAM
+# keeps its model's power and draws the added estimate on top.
 set scene [sta::cmd_scene]
 if {[info exists ::env(MACRO_POWERS)]} {
     set stream [open $::env(MACRO_POWERS)]
     set loads [split [string trim [read $stream]] \n]
     close $stream
     foreach load $loads {
-        lassign $load name watts
+        lassign $load name watts kind
         set inst [get_cells $name]
         if {[llength $inst] != 1} {
             error "no instance $name for its macro load"
         }
         set own [lindex [sta::instance_power $inst $scene] 3]
-        set extra [expr {$watts - $own}]
+        if {$kind eq "added"} {
+            set extra $watts
+        } else {
+            set extra [expr {$watts - $own}]
+        }
         if {$extra < 0} {
             error "$name draws [format %.3e $own] W in its model, above its load of $watts W"
         }
         set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power $extra
-        puts [format "load %s %.4f mW (model %.4f mW)" [get_full_name $inst] [expr {1e3 * $watts}] [expr {1e3 * $own}]]
+        set added([get_full_name $inst]) $extra
+        puts [format "load %s %.4f mW (model %.4f mW)" [get_full_name $inst] [expr {1e3 * ($own + $extra)}] [expr {1e3 * $own}]]
     }
+}
+
+# INSTANCE POWER
+# Each instance's power and centre, for the hot-spot listing, written once
+# a level. Fill and taps draw nothing and stay out.
+if {$power_net in $::env(NETS)} {
+    set stream [open $work/$level.power.txt w]
+    foreach cell [get_cells -filter "ref_name !~ FILLER* && ref_name !~ TAPCELL* && ref_name !~ DECAP*" *] {
+        set inst [sta::sta_to_db_inst $cell]
+        set box [$inst getBBox]
+        set watts [lindex [sta::instance_power $cell $scene] 3]
+        if {[info exists added([get_full_name $cell])]} {
+            set watts [expr {$watts + $added([get_full_name $cell])}]
+        }
+        puts $stream [format "%s %s %.3f %.3f %.6e" [get_full_name $cell] [[$inst getMaster] getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}] $watts]
+    }
+    close $stream
 }
 
 # STATIC DROP

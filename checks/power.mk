@@ -41,18 +41,14 @@ power_ratio_args = --plane-netlist $(POWER_PLANE_NETLIST) --tile-netlist $(POWER
     --activity-from-option='$(SIM_ACTIVITY_FROM)' --stop-option='$(SIM_STOP_AT)' \
     --sta '$(POWER_SESSION)' --sta-script checks/power_ratio.tcl
 
-# Each SRAM draws what its model's Liberty gives at the virus load (7.6 mW at
-# TT in the sign-off's power report), not the plan's 2 mW estimate.
-IR_SRAM_MW ?= 7.7
-
 ir_maps_args = --plane-settings flow/xbar_plane.cfg.tcl --tile-settings flow/xbar_tile.cfg.tcl \
     --plane-def $(POWER_PLANE_DEF) --plane-spef $(POWER_PLANE_SPEF) \
     --tile-def $(POWER_TILE_DEF) --tile-spef $(POWER_TILE_SPEF) --tile-lef $(POWER_TILE_LEF) --tile-lib $(POWER_TILE_LIB) \
-    --sram-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib --sram-mw $(IR_SRAM_MW) \
+    --sram-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib --limits signoff/xbar_plane.limits.toml \
     --activity $(POWER_DIR)/ratio/virus/pins.saif --figures $(POWER_DIR)/ratio/virus/figures.txt \
     --openroad '$(VIEWER) -exit -no_init -no_splash -threads 8' --script checks/ir_maps.tcl
 
-.PHONY: power-ratio ir-maps test-power-checks
+.PHONY: power-ratio ir-maps ir-hotspots test-power-checks
 
 # VIRUS AGAINST SUSTAINED
 power-ratio:
@@ -69,6 +65,11 @@ ir-maps:
 	    || { echo "ir-maps: no passing power-ratio run in $(POWER_DIR)"; exit 1; }
 	@$(POWER_RUN) $(POWER_PYTHON) checks/ir_maps.py $(ir_maps_args) --sources $(POWER_SOURCES) \
 	    --work $(POWER_DIR)/ir --report $(POWER_DIR)/ir_maps.rpt
+
+# HOT SPOTS
+# The worst regions of the last IR maps, with the cells that draw there.
+ir-hotspots:
+	@$(POWER_PYTHON) checks/ir_hotspots.py --work $(POWER_DIR)/ir --report $(POWER_DIR)/ir_hotspots.rpt
 
 # CHECKS ON BAD INPUTS
 # The virus activity taken from a window in which the plane idles must fail

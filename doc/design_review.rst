@@ -106,9 +106,11 @@ Findings
      - High
      - The outline is derived from the cell area after the scan swap at 52%.
        The pitch is 100 or 150 um, whichever gives the aspect ratio nearest
-       3:1, and the height is the pitch less the channel.
+       3:1, and the height is the pitch less the channel. The target stays
+       about 3:1 (2.7 to 3.3:1); the 2.08:1 that results is a listed miss.
      - First synthesis at 2 and 4 inputs per buffer (run records), the
-       floorplan check in CI
+       layout target check in CI, which fails on the ratio unless the miss
+       is listed (run F1)
    * - R9
      - The spine from row 0 to the farthest tile leaves about 80 ps inside
        the tile, too little for a destination match in front of the capture
@@ -151,7 +153,8 @@ Findings
      - A queue head that has waited 64 cycles for a credit reserves the
        counter's next credit. Only the reserving input can take it.
      - ``+test=starve`` at two and at four inputs per buffer, pipeline model
-       (bounded wait)
+       (bounded wait), the reservation check that ``make bench`` binds into
+       the plane (run M1)
    * - S3
      - With 500 ps output delay and 30 ps uncertainty an output must leave
        its pin within 470 ps of the clock edge, but the plan allowed 550 ps of
@@ -164,4 +167,4 @@ Findings
        the output buffers.
      - Hierarchy skew and insertion script (port registers at SS), flat
        timing of ``tx_*`` and ``rx_credit`` across the hierarchy; met in
-       run P6 at 333.2 ps
+       run R4 at 336.6 ps

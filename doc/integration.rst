@@ -8,64 +8,218 @@ input ports and eight output ports of 64-bit beats at 1.0 GHz, an APB4 port at
 column, one per output, and the ingress logic with its eight SRAMs runs along
 the west side.
 
-The block is eight tile pitches tall, 800 um at the expected 100 um pitch, and
-a whole number of 50 um bump pitches wide. The first placed run of the top
-sets the width, and the LEF carries the outline.
+The block is 100 x 800 um in run R4. That is eight tile pitches of 100 um in
+height and two 50 um bump pitches in width, so it lands on the chip's bump
+grid in both directions.
 
 These notes cover what the chip needs to place and connect the block. The
 ports, registers and reset behaviour are specified in the interface
 specification, and the structure and budgets behind them in the
 specification.
 
+Outline and pins
+----------------
+
+The abstract of run R4 has its origin at the lower left corner of the block
+and blocks M1 to M9 over the whole outline, so the chip routes nothing across
+the block. Signals use layers up to M7 inside it, and M8 and M9 carry the
+supplies alone. Row *i* below is the band from 100 *i* to 100 *i* + 100 um in
+y, which holds input *i*'s SRAM and ingress logic and tile *i*.
+
+.. list-table:: ``xbar_plane`` signal pins, run R4
+   :header-rows: 1
+   :widths: 10 8 8 8 8 8 50
+
+   * - edge
+     - pins
+     - M4
+     - M5
+     - M6
+     - M7
+     - contents
+   * - west
+     - 562
+     - 332
+     -
+     - 230
+     -
+     - ``rx_*`` and ``rx_credit`` of input *i* within row *i*, ``clk``,
+       ``rst_n``
+   * - east
+     - 528
+     - 400
+     -
+     - 128
+     -
+     - ``tx_*`` of output *o* within row *o*
+   * - north
+     - 90
+     -
+     - 52
+     -
+     - 38
+     - APB4 with ``pclk`` and ``presetn``, x from 1.2 to 20.0 um
+   * - south
+     - 67
+     -
+     - 42
+     -
+     - 25
+     - ``scan_en``, ``scan_in``, ``scan_out``, x from 1.2 to 45.8 um
+   * - all
+     - 1,247
+     - 732
+     - 94
+     - 358
+     - 63
+     -
+
+.. list-table:: Clock, reset and scan enable pins, run R4
+   :header-rows: 1
+   :widths: 18 14 12 56
+
+   * - pin
+     - edge
+     - layer
+     - centre
+   * - ``clk``
+     - west
+     - M4
+     - y 400.0 um, mid-height
+   * - ``rst_n``
+     - west
+     - M4
+     - y 356.3 um, in row 3
+   * - ``pclk``
+     - north
+     - M7
+     - x 13.1 um
+   * - ``presetn``
+     - north
+     - M5
+     - x 19.0 um
+   * - ``scan_en``
+     - south
+     - M5
+     - x 45.8 um
+
+The tile (``xbar_tile``) is 46.17 x 96 um in run R4 and is placed eight times
+inside the plane, all R0, at x 47.83 um. Its views are handed off with the
+plane's for timing across the hierarchy. It has 570 signal pins on the west
+edge (327 on M4, 243 on M6), among them ``clk`` on M4 at y 48.0 um and
+``rst_n`` on M6 at y 32.8 um, and 66 on the east edge (36 on M4, 30 on M6).
+Its supply pins are its M6 straps, 18 for each rail, onto which the plane's
+M7 straps land.
+
 Views
 -----
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout and gathers them
+under ``build/handoff/``, one folder for each level (``xbar_plane`` and
+``xbar_tile``). Each folder holds a ``SHA256SUMS`` of its files, and
+``build/handoff/COMMIT`` names the commit that the views were built from and
+whether the checkout had local changes.
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views of each level
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 30 58
 
    * - view
+     - files
      - contents
    * - GDS
-     - the routed plane with the tiles and the SRAMs merged in
+     - ``LEVEL.gds``
+     - the routed level. The plane has the tiles merged in, and each SRAM is
+       an empty cell of its own name, because the SRAM model has no layout.
    * - LEF
-     - outline, signal pins and power pins
+     - ``LEVEL.lef``
+     - outline, signal pins, supply pins and obstructions
    * - Liberty
-     - one file per corner (SS, FF and TT), with the port timing of the
-       routed plane
+     - ``LEVEL.slow.lib``, ``LEVEL.typical.lib``, ``LEVEL.fast.lib``
+     - port timing of the routed level at SS, TT and FF
    * - netlist
-     - Verilog of the plane and the tile, scan chains stitched
+     - ``LEVEL.v``
+     - Verilog with the scan chains stitched. The plane's holds the tiles as
+       instances of ``xbar_tile``.
    * - SPEF
-     - parasitics of the routed plane and of the tile
+     - ``LEVEL.slow.spef``, ``LEVEL.typical.spef``, ``LEVEL.fast.spef``
+     - parasitics of the routed level at each corner
    * - SDC
-     - one per mode, ``func`` and ``shift``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode
 
-The SRAM Liberty is typical only, so SS and FF timing through the SRAMs, and
-every power figure that includes them, are estimates (sign-off derates those
-instances by 10%).
+SRAM model
+~~~~~~~~~~
+
+The SRAM model (``fakeregfile_64x64``) comes with a typical Liberty only.
+Sign-off reads it at SS and FF as well and derates the SRAM cells by 10%,
+early and late, where every other cell gets 5%. SS and FF timing through the
+SRAMs therefore rests on that derate and not on a characterized corner.
+
+For power, the model's Liberty gives 5.6 mW per SRAM at the virus load, and
+sign-off adds an estimated 2 mW per instance on top, so each SRAM is counted
+at 7.6 mW. Every power and IR figure that includes the SRAMs is an estimate,
+and this includes the plane's IR figures, since the SRAMs are its densest
+loads.
 
 Port timing
 -----------
 
 The budgets, the driver and the load of every port are given in the
-interface specification, section Top ports. Each ``rx_*`` input enters a
-register with no logic in front of it, ``tx_*`` come from the tiles' output
-registers through buffers only, and ``rx_credit`` comes from a register gated
-by the core reset.
+interface specification, section Top ports:
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - ports
+     - clock
+     - budget
+   * - ``rx_valid``, ``rx_soc``, ``rx_dest``, ``rx_data``
+     - ``clk``
+     - 450 ps input delay
+   * - ``rx_credit``, ``tx_valid``, ``tx_soc``, ``tx_data``
+     - ``clk``
+     - 500 ps output delay
+   * - APB4 inputs
+     - ``pclk``
+     - 4.5 ns input delay
+   * - APB4 outputs
+     - ``pclk``
+     - 4.5 ns output delay
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk`` (``scan_in[32]`` and ``scan_out[32]`` on ``pclk``)
+     - 4.5 ns each way in shift mode, ``scan_en`` held at 0 in func mode
+   * - ``rst_n``, ``presetn``
+     - none
+     - untimed into their synchronizers
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
+10 fF. Each ``rx_*`` input enters a register with no logic in front of it,
+``tx_*`` come from the tiles' output registers through buffers only, and
+``rx_credit`` comes from a register gated by the core reset.
 
 The budgets count from the mean clock arrival at the plane's port registers,
-not from the ``clk`` pin. For the chip's own timing from the pin:
+not from the ``clk`` pin. For the chip's own timing from the pin, the flat
+timing of run R4 across the hierarchy gives:
 
-* Clock insertion to the port registers is at most 350 ps at SS, so every
-  ``tx_*`` and ``rx_credit`` output settles within 470 ps of the edge at the
-  ``clk`` pin.
-* ``rx_*`` are captured by registers whose clock arrives up to 350 ps after
-  the edge at the pin at SS, and earlier at FF. A chip that times the inputs
-  from the pin must hold them past that arrival plus the 8 ps hold
-  uncertainty.
+* Clock insertion to the port registers is at most 350 ps at SS. In run R4
+  the latest port register, an output register of tile 4, sees 336.6 ps, and
+  the tiles' ``clk`` pins see 184.8 to 189.8 ps against their 200 ps share.
+  Every ``tx_*`` and ``rx_credit`` output therefore settles within 470 ps of
+  the edge at the ``clk`` pin.
+* ``rx_*`` are captured by registers whose clock arrives at most 336.6 ps
+  after the edge at the pin at SS. At FF no register's clock arrives later
+  than 246.4 ps. A chip that times the inputs from the pin must hold them
+  past that arrival plus the 8 ps hold uncertainty.
 * The Liberty views carry the actual figures per corner.
+
+The shift constraints time the scan ports at 2.0 ns each way, while the
+interface specification grants them 4.5 ns, so the constraints leave the
+block 2.5 ns more than the specification does. Read at 4.5 ns, a build
+before the last grid change kept at least 4.7 ns of setup slack on the
+``clk`` chains; chain 32, on ``pclk``, was not read. The two must be brought
+together, and this stays open.
 
 The spine and crosspoint credit wires stay inside the block and set no
 condition on the chip.
@@ -84,27 +238,30 @@ Clocks and modes
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - west edge, mid-height, M4
+     - west edge, y 400.0 um, M4
    * - ``pclk``
      - 100 MHz
      - 100 MHz
-     - north edge, beside the APB pins
+     - north edge, x 13.1 um, M7, beside the APB pins
 
 ``pclk`` is asynchronous to ``clk``, and the block handles every crossing
 between them itself. The chip needs no relation between the two clocks and
 should declare them asynchronous. The block generates and forwards no clock.
 
 Inside the block, clock skew is held to 100 ps and insertion to 600 ps across
-the hierarchy. ``scan_en`` must be held at 0 in ``func`` mode.
+the hierarchy. In run R4 the skew is at most 53.8 ps and the latest register
+clock arrives at 344.7 ps, both at SS in ``func`` mode. ``scan_en`` must be
+held at 0 in ``func`` mode.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``presetn`` the APB side. Both are active low,
-may be asserted asynchronously and are synchronized inside the block. Each must be held low for the
-minimum length given in the interface specification, section Clocks and
-resets, with both clocks running. The same section states what a reset of
-one domain alone does.
+``rst_n`` (west edge, y 356.3 um, M4) resets the core and ``presetn`` (north
+edge, x 19.0 um, M5) the APB side. Both are active low, may be asserted
+asynchronously and are synchronized inside the block. Each must be held low
+for at least 4 ``pclk`` periods (40 ns), with both clocks running, as the
+interface specification, section Clocks and resets, derives. The same section
+states what a reset of one domain alone does.
 
 * The core leaves reset 4 ``clk`` edges after ``rst_n`` rises.
 * ``rx_credit`` is low from the assertion of ``rst_n`` until the configuration
@@ -120,16 +277,43 @@ counts to zero for as long as ``rst_n`` is low (see Linecard obligations).
 Power and bumps
 ---------------
 
-VDD bumps sit on a 50 um grid, starting 12.5 um from the block's lower left
-corner in x and y. VSS bumps sit on the same grid offset by 25 um in x and y.
-The pattern repeats every 50 um, so the block must be placed at a whole number
-of 50 um steps on the chip's bump grid to line up with it. The block's power
-pins are its M9 straps under the bumps, with M8 beneath them. There is one
-supply and one ground, and no power domain or switch.
+VDD bumps sit on a 50 um grid whose first bump is 12.5 um from the block's
+lower left corner in x and y. VSS bumps sit on the same grid moved by 25 um in
+x and y, so the first is at (37.5, 37.5) um. The pads are 16 um square. Run R4
+has 32 bumps of each rail in two columns of 16, VDD at x 12.5 and 62.5 um and
+VSS at x 37.5 and 87.5 um. The pattern repeats every 50 um, so the block must
+be placed at a whole number of 50 um steps on the chip's bump grid to line up
+with it.
+
+The block's supply pins are its M9 straps, 1.6 um wide, which run from y 1.07
+to 798.67 um. Each bump column has three straps of its rail beneath it, at
+the bump centre and 4 um to either side, and the rest spread the current
+between the columns. M8 straps, 1.9 um wide, cross beneath them at the same
+offsets in y. There is one supply and one ground, and no power domain or
+switch.
+
+.. list-table:: M9 supply pins, run R4
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - rail
+     - straps
+     - centres (x, um)
+   * - VDD
+     - 8
+     - 8.5, 12.5, 16.5, 29.2, 58.5, 62.5, 66.5, 79.2
+   * - VSS
+     - 15
+     - 4.5, 20.9, 24.9, 33.5, 37.5, 41.5, 45.5, 50.0, 54.5, 70.9, 74.9, 83.5,
+       87.5, 91.5, 95.5
+
+VSS has nearly twice the straps of VDD. The SRAMs sit under the VDD bump
+column but 30 um from the nearest VSS bumps, and VSS carries their current
+that far on M8.
 
 Every bump over the block carries current. The densest loads are the SRAMs
-(2 mW each, an estimate) along the west side and the capture band along the
-west edge of each tile.
+(7.6 mW each, an estimate, see SRAM model) along the west side and the
+capture band along the west edge of each tile.
 
 IR share
 ~~~~~~~~
@@ -161,13 +345,53 @@ Scan
      - 33
      - chain outputs, bit 32 on ``pclk``, the rest on ``clk``
 
-All scan pins are on the south edge. Chain 4\ *t* + *c* (0 to 31) runs through
-chain *c* of tile *t* and a share of the top's ``clk`` flops, and chain 32
-holds the ``pclk`` flops. The chains are stitched by location after
-placement, so their lengths are read from the netlist. Each stage feeds the
-next from its inverting output, so data inverts along a chain. The
-synchronizer flops and the SRAMs are on no chain. Both clocks shift at
-100 MHz, and the scan budgets are 4.5 ns each way.
+All scan pins are on the south edge. Chain 4\ *t* + *c* (0 to 31) runs from
+its ``scan_in`` pin through chain *c* of tile *t* and then through a share of
+the top's ``clk`` flops to its ``scan_out`` pin, and chain 32 holds the
+``pclk`` flops. The chains are stitched by location after placement. The
+lengths and polarities below are those that the scan shift simulation of
+the final netlists of run R4 found.
+
+.. list-table:: Scan chains, run R4
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - chains
+     - tile flops
+     - top flops
+     - length
+     - ``scan_out`` against ``scan_in``
+   * - tile, 0 to 3
+     - 1,196
+     -
+     - 1,196
+     - true
+   * - plane, 0 to 30
+     - 1,196
+     - 137
+     - 1,333
+     - inverted
+   * - plane, 31
+     - 1,196
+     - 116
+     - 1,312
+     - true
+   * - plane, 32
+     -
+     - 811
+     - 811
+     - inverted
+
+Every stage is an SDFH flop that feeds the next from its QN output, so data
+inverts at each stage, and inverters that repair put among a chain's
+repeaters come in pairs. A bit therefore leaves a chain of odd length
+inverted and a chain of even length true, as the scan shift simulation of
+both final netlists shows, and the value held in each flop alternates in
+polarity along the chain. Test patterns must take the polarity of each flop
+from the netlist.
+
+The synchronizer flops and the SRAMs are on no chain. Both clocks shift at
+100 MHz.
 
 Linecard obligations
 --------------------

@@ -317,6 +317,56 @@ logic is about 8,700 cells (8,686 in the first synthesis of the tile), and
 bits). We correct the size from the first
 synthesis and do not pad it. No logic is added to reach a count.
 
+The requirements' sizes count placed instances. After the clock tree and
+repair, the final layouts of run R4 place the following, counted by ``make
+instance-counts`` from each level's final DEF:
+
+.. list-table:: Placed instances, run R4
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - kind
+     - tile
+     - top, own
+     - plane, 8 tiles and top
+   * - synthesized cells
+     - 7,726
+     - 22,165
+     - 83,973
+   * - logic cells placed
+     - 11,692
+     - 50,905
+     - 144,441
+   * - of which clock tree
+     - 264
+     - 240
+     - 2,352
+   * - of which hold buffers
+     - 2,459
+     - 8,012
+     - 27,684
+   * - of which other repair
+     - 1,278
+     - 20,145
+     - 30,369
+   * - taps
+     - 868
+     - 13,303
+     - 20,247
+   * - fill (filler and decap)
+     - 55,407
+     - 956,241
+     - 1,399,497
+   * - requirements' estimate
+     - about 25,000
+     - about 17,000
+     - about 217,000
+
+The tile places less than half of its estimate. The top places three times
+its estimate, mostly the repeaters and hold buffers of the spine, which runs
+up to 700 um from an input row to the farthest tile. The whole plane places
+two thirds of its estimate.
+
 Clocks, modes and resets
 ------------------------
 
@@ -724,12 +774,16 @@ judge it at the virus load, since static drop is linear in load:
      - 16.8
 
 The tile is analyzed in context, fed at the points where the top's M7 lands on
-its M6 pins. The plan counted each SRAM at 2 mW in 234 um2. Its model's
-Liberty gives 7.6 mW at the virus load, and sign-off's IR check uses that
-figure, so the top's grid is designed to it: the SRAMs draw about 11 mA each,
+its M6 pins. The plan counted each SRAM at 2 mW in 234 um2. The SRAM model's
+Liberty alone gives 5.6 mW per instance at the virus load (TT, mostly its
+clock pins), and sign-off's power and IR checks add the 2 mW estimate of the
+limits (``macro_mw``) to each instance on top of that. Each SRAM is therefore
+counted at 7.6 mW, 3.8 times the plan's figure, and the own IR maps count the
+same load. The top's grid is designed to it: the SRAMs draw about 11 mA each,
 more than half of the top's own current, in the densest spot of the plane.
-They sit under the VDD bump column but 30 um from the nearest VSS bumps, so
-VSS carries their current that far on M8 and gets more M8 and M9 straps than
+Every power and IR figure that includes the SRAMs is an estimate. They sit
+under the VDD bump column but 30 um from the nearest VSS bumps, so VSS
+carries their current that far on M8 and gets more M8 and M9 straps than
 VDD.
 
 Rows that a tile or an SRAM cuts short end in its halo, and the 5.4 um strap
@@ -740,6 +794,14 @@ made them the worst points of the plane. The grid therefore adds an M5 strap
 of each rail that has none within 1.5 um of a cut row end, 0.3 um inside it.
 Hot spots from the virus run are cleared with added straps and vias and by
 spreading clock buffers, without losing setup, hold or skew in either mode.
+The SRAM band carries eight VSS M8 straps per bump pitch, every M8 strap is
+1.9 um wide (pdngen drops straps closer than about 2 um), dense M7 straps
+over each SRAM reach every M8 strap that crosses it, and a second set of M5
+straps serves the SRAM clock buffers and row ends east of each SRAM. Clock
+buffers and clock gates are padded by 8 sites each side as the tree is
+legalized, at both levels. The trunk's BUFx24 pairs at the branch points
+remain the plane's worst VDD point (0.87% in the sign-off of run R4), and
+the SRAMs its worst VSS point (1.26%).
 
 Scan
 ----
@@ -852,6 +914,17 @@ same testbench with one tile as the instance, and by a tile bench of its own.
        with the scoreboard and the count and slot assertions, and the starve
        run, where two members of a group can wait on one output while
        another member of theirs floods it
+   * - checks bound into the plane
+     - in every run of ``make bench`` and ``make bench-ipb4``, that every
+       tile leaves reset on the edge on which the core does, and at 2 inputs
+       per buffer that no VOQ head reaches the 64-cycle wait while another
+       input of its group holds that output's reservation (at 4 such waits
+       are counted), from internal state that the sign-off's bench, held to
+       the ports, does not read
+   * - ``+test=drops`` (``make bench-long``)
+     - every ``DROPPED`` counter past bit 27, from a lone SOC on every input
+       in every cycle (2^27 drops, about 134 million cycles), then good cells
+       and a snapshot read against the model
    * - protocol models
      - the message model and the pipeline model of credits and slots, at 2
        and at 4 inputs per buffer, for ownership, data, order and deadlock
@@ -937,4 +1010,5 @@ Measured values are kept in the README and the run records.
      - power ratio script
    * - size
      - tile about 25,000 and top about 17,000 instances, estimates
-     - synthesis reports, corrected as above
+     - placed instance counts of the final layouts (``make
+       instance-counts``), against the estimates as above

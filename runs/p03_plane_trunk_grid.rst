@@ -10,7 +10,9 @@ Power grid
 ----------
 
 The sign-off's IR report put the worst drop at the centre of the SRAMs, which
-draw 7.6 mW each by their model's Liberty, not the 2 mW of the plan. We
+draw 7.6 mW each, not the 2 mW of the plan. (Correction, from the power
+report's SRAM rows: the model's Liberty gives 5.6 mW, and the sign-off adds
+the limits' 2 mW estimate per instance on top, which makes the 7.6 mW.) We
 estimated static drop with the analysis that the sign-off uses, its
 per-layer resistances and feed points, the SRAMs at 7.63 mW and the 45 mW of
 standard cells spread evenly. On the layout of the last whole run this gave

@@ -151,3 +151,52 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 2,530.8 and 5,604.2 (cells)
+   * - F1
+     - both
+     - freeze limits (outline goals, tile cell ceiling) on R3's build
+     - as R3
+     - 0
+     - as R3
+     - 0
+     - not run
+     - 4,432.3 and 80,000 (dies)
+   * - M1
+     - both
+     - benches behind the surviving mutants (tile reset run, plane bound
+       checks, drop-counter run)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - C1
+     - both
+     - ``.ci/run`` from a clean clone of commit 18a7646, plane mutants and
+       coverage added
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - P7
+     - both
+     - grid and clock-cell changes for the virus run's hot spots, whole
+       sign-off of each level, PASS
+     - +89.7 tile, +58.2 plane
+     - 0
+     - +7.1 and +11.8 at FF
+     - 0
+     - 0 judged
+     - 2,534.9 and 5,698.9 (cells)
+   * - R4
+     - both
+     - ``make signoff`` from an empty build folder of commit 18a7646,
+       release 1.0
+     - +89.7 tile, +58.2 plane (flat +51.2)
+     - 0
+     - +7.1 and +11.8 at FF
+     - 0
+     - 0 judged
+     - 2,534.9 and 5,698.9 (cells)

@@ -27,7 +27,7 @@ chain_report_plane := $(OWN_BUILD)/xbar_plane/reports/scan_chains.rpt
 
 OWN_SIM_ARGS = --simulator '$(SIM_RUN)' --file-list-option='$(SIM_FILE_LIST)' --top-option='$(SIM_TOP)' \
     --simulator-options='$(SIM_NETLIST) $(SIM_THREADS)'
-OWN_COMMON_ARGS = --package rtl/xbar_pkg.sv --sram-model models/fakeregfile_64x64.sv $(OWN_SIM_ARGS)
+OWN_COMMON_ARGS = --package $(PACKAGE) --sram-model models/fakeregfile_64x64.sv $(OWN_SIM_ARGS)
 
 $(OWN_CHECKS)/xbar_tile/%.v: $(OWN_BUILD)/xbar_tile/%.odb checks/write_netlist.tcl
 	@mkdir -p $(@D)

@@ -56,19 +56,38 @@ judge utilization [expr {abs($utilization - $target_utilization) <= $utilization
 # OUTLINE
 set width [microns [$die dx]]
 set height [microns [$die dy]]
-set pitch [expr {$height + $channel}]
-set multiple [expr {abs($pitch / $bump_pitch - round($pitch / $bump_pitch)) < 1e-6}]
-judge pitch [expr {$multiple && [lsearch -real $pitch_choices $pitch] >= 0 && $channel <= $channel_max}] \
-    [format "height %.3f + channel %.3f = pitch %.3f um, bumps at %.0f, channel at most %.0f" $height $channel $pitch $bump_pitch $channel_max]
+# The pitch is the choice that leaves a channel of channel_min to channel_max
+# above the tile.
+set pitch 0.0
+set channel 0.0
+foreach choice $pitch_choices {
+    set gap [expr {$choice - $height}]
+    if {$gap >= $channel_min - 1e-6 && $gap <= $channel_max + 1e-6} {
+        set pitch $choice
+        set channel $gap
+        break
+    }
+}
+set multiple [expr {$pitch > 0 && abs($pitch / $bump_pitch - round($pitch / $bump_pitch)) < 1e-6}]
+judge pitch $multiple \
+    [format "height %.3f + channel %.3f = pitch %.3f um, bumps at %.0f, channel %.0f to %.0f, pitches %s" \
+        $height $channel $pitch $bump_pitch $channel_min $channel_max [join $pitch_choices {, }]]
 
 # The target ratio holds within its tolerance. The best that the other
 # pitches give, for the same core area and margins, is reported beside it.
 set aspect [expr {$height / $width}]
 set others {}
 foreach other [lsearch -all -inline -not -real $pitch_choices $pitch] {
-    set other_height [expr {$other - $channel}]
-    set other_width [expr {$core_area / ($other_height - 2 * $core_margin) + 2 * $core_margin}]
-    lappend others [format "%.2f:1 at %.0f um" [expr {$other_height / $other_width}] $other]
+    set best {}
+    for {set gap $channel_min} {$gap <= $channel_max - $channel_snap + 1e-6} {set gap [expr {$gap + $channel_step}]} {
+        set other_height [expr {$other - $gap}]
+        set other_width [expr {$core_area / ($other_height - 2 * $core_margin) + 2 * $core_margin}]
+        set other_aspect [expr {$other_height / $other_width}]
+        if {$best eq {} || abs($other_aspect - $target_aspect) < abs($best - $target_aspect)} {
+            set best $other_aspect
+        }
+    }
+    lappend others [format "%.2f:1 at %.0f um" $best $other]
 }
 judge aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
     [format "%.3f x %.3f um, %.2f:1, target %.1f:1 +- %.1f; other pitches: %s" $width $height $aspect \

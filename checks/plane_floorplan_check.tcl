@@ -25,8 +25,9 @@ proc near {a b tolerance} {
 
 set tile_view [interp create]
 $tile_view eval [list source $tile_settings]
-set tile_channel [$tile_view eval {set channel}]
+set channel_min [$tile_view eval {set channel_min}]
 set channel_max [$tile_view eval {set channel_max}]
+set pitch_choices [$tile_view eval {set pitch_choices}]
 interp delete $tile_view
 set tolerance 0.2                   ;# track snapping of the macros
 set die [$block getDieArea]
@@ -36,7 +37,17 @@ set die_height [microns [$die dy]]
 # OUTLINE
 set tile [$db findMaster $tile_master]
 set tile_width [microns [$tile getWidth]]
-set pitch [expr {[microns [$tile getHeight]] + $tile_channel}]
+# The pitch is the one of the bump grid's choices that leaves a channel of
+# channel_min to channel_max above the tile.
+set pitch 0.0
+foreach choice $pitch_choices {
+    set gap [expr {$choice - [microns [$tile getHeight]]}]
+    if {$gap >= $channel_min - 1e-6 && $gap <= $channel_max + 1e-6} {
+        set pitch $choice
+        break
+    }
+}
+set tile_channel [expr {$pitch - [microns [$tile getHeight]]}]
 verdict outline [expr {[near $die_height [expr {$tile_count * $pitch}] 0.001]
     && [near [expr {fmod($die_width, $die_step)}] 0.0 0.001]}] \
     [format "die %.3f x %.3f um, pitch %.3f um" $die_width $die_height $pitch]

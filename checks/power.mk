@@ -34,7 +34,7 @@ POWER_SESSION = $(VIEWER) -exit -no_init -no_splash -threads 4
 
 power_ratio_args = --plane-netlist $(POWER_PLANE_NETLIST) --tile-netlist $(POWER_TILE_NETLIST) \
     --plane-spef $(POWER_PLANE_SPEF) --tile-spef $(POWER_TILE_SPEF) \
-    --package rtl/xbar_pkg.sv --sram-model models/fakeregfile_64x64.sv --bench $(BENCH_TB) \
+    --package $(PACKAGE) --sram-model models/fakeregfile_64x64.sv --bench $(BENCH_TB) \
     --settings flow/xbar_plane.cfg.tcl --period-ns $(BENCH_PERIOD_NS) \
     --simulator '$(SIM_RUN)' --file-list-option='$(SIM_FILE_LIST)' --top-option='$(SIM_TOP)' \
     --simulator-options='$(POWER_SIM_OPTIONS)' --activity-option='$(SIM_ACTIVITY)' \

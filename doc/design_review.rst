@@ -6,7 +6,9 @@ requirements and working concrete cases through it. Each finding below came
 with a failing case, and the plan was changed for every one of them before the
 RTL was written. No requirement was eased. A second reading of the plan found
 three more cases (S1 to S3), which were taken into the specification in the
-same way.
+same way. The plan's change to four inputs per buffer for release 2.0 was read
+the same way against the requirements, the plan and the design documents, and
+gave three findings (Q1 to Q3).
 
 The last column names the testbench run, model, script or layout run that
 covers the finding. Bench runs are the ``+test=`` runs of the top-level
@@ -168,3 +170,44 @@ Findings
      - Hierarchy skew and insertion script (port registers at SS), flat
        timing of ``tx_*`` and ``rx_credit`` across the hierarchy; met in
        run R4 at 336.6 ps
+   * - Q1
+     - At four inputs per buffer the first synthesis missed setup by 17 ps at
+       SS (run T1) on the path from a captured destination through the
+       start-of-cell match, the four-member slot allocation and the write
+       select (fan-out 64) to the beat registers. A register there moves beat
+       0's write one edge later: a burst of four cells from one group to one
+       output then idles the output one cycle per burst, 8 cells in 66 cycles,
+       about 121 per 1000 against 125.
+     - High
+     - The path must close with no added register. Four inputs per buffer is
+       taken only once the placed tile at 4, with scan flops, clock gates,
+       derate and uncertainty, meets setup at SS; otherwise two stays and the
+       outline miss stays listed.
+     - Run T7: +250.6 ps after the tree and repair, +245.9 ps routed and
+       extracted at SS, no RTL change; the release run's sign-off of both
+       levels. Bench at 4: ``+test=sustained`` (125.0), ``+test=single``
+       (100%), the tile bench's ``+test=loop`` (7 cycles)
+   * - Q2
+     - The plan's clock split gave 300 ps to the tile pin and 250 ps inside
+       the tile, so up to 550 ps could reach the ``tx_*`` registers, against
+       the 470 ps that an output has to leave its pin. Each level met its own
+       share, and only the assembled plane failed.
+     - Medium
+     - 350 ps to the port registers (200 ps to the tile pin, 150 ps inside the
+       tile) and 600 ps to any register, as the specification already stated
+       (finding S3).
+     - Flat timing across the hierarchy at SS and FF in both modes, with
+       insertion to the port registers and the tile pins (``make
+       hierarchy-plane``), in the release run
+   * - Q3
+     - At four inputs per buffer the tile's power hardly falls (beat
+       registers are clocked only when written, one beat per cycle either
+       way) while its die falls to about 0.58 of release 1.0's, so its power
+       density rises about 1.6 times and its drop in the plane's context was
+       expected to rise to about 0.45% (VDD) and 0.6% (VSS) of its 0.8%
+       share.
+     - Low
+     - The tile's virus power and IR are run on the first placed tile at 4,
+       before 4 is taken, and the grid reworked if the margin is thin.
+     - Run T7 (3.78 mW, 0.253% VDD and 0.285% VSS alone); the own IR maps
+       at both levels and the sign-off's IR in the release run

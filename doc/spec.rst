@@ -432,54 +432,61 @@ Tile outline
 The outline follows from the cell area after the scan swap, in three steps:
 
 #. The core area is the post-swap cell area at 52% utilization.
-#. The tile height is the pitch less the channel between tiles. The channel
-   is at most 10 um, and we use 4 um, which leaves room for the tile halos.
-#. The pitch is 100 or 150 um, both multiples of the 50 um bump pitch,
-   whichever gives an aspect ratio nearest 3:1. The width then follows from
-   the core area, with 1.08 um from die edge to core on every side and the
-   core rounded to whole rows and sites.
+#. The tile height is the pitch less the channel between stacked tiles. The
+   channel is a free choice from 4 to 10 um, taken in 0.5 um steps; 4 um
+   still leaves room for the tile halos. The plane puts each tile on the
+   48 nm grid of the M4 and M5 tracks, which can widen a channel by 32 nm
+   (run T7 saw 10.032 um at a 10 um channel), so the widest channel taken
+   is 9.5 um.
+#. The pitch is 100 or 150 um, both multiples of the 50 um bump pitch. Of
+   every pitch and channel, the pair whose outline comes nearest 3:1 wins.
+   The width follows from the core area, with 1.08 um from die edge to core
+   on every side and the core rounded to whole rows and sites.
 
 The scan swap comes after the floorplan, so the floorplan step computes the
-post-swap area from each flop's scan twin. Here we estimate it from the first
-synthesis of the tile. We take the flop area at the DFFHQNx1 footprint
-(1.08 x 0.27 um) and grow it by 25%, the extra width of its scan twin SDFHx1
-(1.35 um).
+post-swap area from each flop's scan twin. The first estimate, from the first
+synthesis (run T1), took the flop area at the DFFHQNx1 footprint (1.08 x
+0.27 um) grown by 25% for the scan twin SDFHx1 (1.35 um wide). The table
+gives the rule's result on the synthesized netlists of this release at both
+values of ``INPUTS_PER_BUFFER`` (run T7 at 4; ``make INPUTS_PER_BUFFER=2``,
+run V1, at 2).
 
-.. list-table:: Tile outline from the first synthesis of the tile
+.. list-table:: Tile outline from the synthesized netlist
    :header-rows: 1
    :widths: 46 27 27
 
    * - quantity
-     - 2 inputs per buffer
-     - 4 inputs per buffer
+     - 2 inputs per buffer (release 1.0)
+     - 4 inputs per buffer (release 2.0)
+   * - cells, flops
+     - 7,726, 4,784
+     - 4,575, 2,709
    * - cell area before the swap
-     - 1,735 um2
-     - 1,009 um2
-   * - flop area (flops x 0.292 um2)
-     - 1,395 um2
-     - 790 um2
-   * - post-swap area (estimate)
-     - 2,084 um2
-     - 1,206 um2
-   * - core area at 52%
-     - 4,007 um2
-     - 2,320 um2
-   * - 100 um pitch: outline, aspect
-     - 45.0 x 96.0 um, 2.1:1
-     - 27.0 x 96.0 um, 3.6:1
-   * - 150 um pitch: outline, aspect
-     - 30.1 x 146.0 um, 4.9:1
-     - 18.4 x 146.0 um, 8.0:1
+     - 1,794.8 um2
+     - 1,035.1 um2
+   * - post-swap area
+     - 2,143.6 um2
+     - 1,232.6 um2
+   * - 100 um pitch: nearest outline, aspect, channel
+     - 46.170 x 96.000 um, 2.08:1, 4 um
+     - 29.052 x 90.500 um, 3.12:1, 9.5 um
+   * - 150 um pitch: nearest outline, aspect, channel
+     - 32.130 x 140.500 um, 4.37:1, 9.5 um
+     - 19.332 x 140.500 um, 7.27:1, 9.5 um
 
 The target is a tall rectangle of about 3:1, which we take as 2.7:1 to
 3.3:1. The floorplan step computes the outline from the synthesized netlist
 by the rule above, and the scan swap step fails if utilization leaves 52% by
-more than one point. The routed tile is 46.17 x 96 um at 100 um pitch,
-2.08:1, so the ratio target is missed. At 52% the logic needs about
-4,430 um2, and a pitch that is a multiple of 50 um with a channel of at most
-10 um gives only 1.8 to 2.3:1 at 100 um or 4.4 to 5.1:1 at 150 um. The
-layout target check fails on the ratio, and the miss stands as a listed row
-of the pending file.
+more than one point. At four inputs per buffer the tile is 29.052 x 90.5 um
+at a 100 um pitch with a 9.5 um channel, 3.12:1, and the layout target check
+passes on the ratio. The 150 um pitch gives about 7.3:1.
+
+At two inputs per buffer (release 1.0) no pitch and channel come near 3:1:
+the logic needs about 4,430 um2 of core at 52%, and the rule's best is
+46.17 x 96 um, 2.08:1. Release 1.0 listed the miss. Its configuration,
+built by ``make INPUTS_PER_BUFFER=2``, keeps the row in its own pending file
+(``signoff/pending.ipb2``), so its layout target check reports the ratio as
+a listed miss.
 
 Tile placement and pins
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -487,7 +494,8 @@ Tile placement and pins
 * West edge: ``sp_*``, ``xp_credit``, ``clk`` (at mid-height), ``rst_n``,
   ``tile_index`` and the scan pins, on M4 and M6 between the M6 straps. Input
   *j*'s 69 spine pins take the *j*-th eighth of the edge from the bottom, in
-  the order of the ingress rows at the top. That is 570 pins on 96 um.
+  the order of the ingress rows at the top. At four inputs per buffer that
+  is 568 pins (``xp_credit`` is 2 bits) on the 90.5 um edge.
 * East edge: ``out_valid``, ``out_soc``, ``out_data`` on M4 and M6.
 * A capture band along the west edge holds the 552 capture registers at 70%
   utilization, about 3 um wide. The buffers, slot control and arbiter fill the

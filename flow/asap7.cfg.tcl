@@ -74,3 +74,26 @@ set filler_cells {
 set driver_cell BUFx4_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_L
 set tie_cells {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
+
+# CONFIGURATION
+# Make names the build folder of the configuration that it builds, and for
+# release 1.0's configuration a generated copy of the package, which then
+# stands in for rtl/xbar_pkg.sv among the sources.
+set build_root build
+if {[info exists ::env(XBAR_BUILD)]} {
+    set build_root $::env(XBAR_BUILD)
+}
+proc configured_sources {patterns} {
+    if {![info exists ::env(XBAR_PKG)]} {
+        return $patterns
+    }
+    set files [list $::env(XBAR_PKG)]
+    foreach pattern $patterns {
+        foreach file [lsort [glob -nocomplain $pattern]] {
+            if {$file ne "rtl/xbar_pkg.sv" && $file ni $files} {
+                lappend files $file
+            }
+        }
+    }
+    return $files
+}

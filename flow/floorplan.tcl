@@ -28,27 +28,39 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The height is the pitch less the channel, and the pitch is the one whose
-# outline comes nearest the target aspect ratio.
+# For each pitch the channel between stacked tiles is free from channel_min to
+# channel_max in steps of channel_step, and the height is the pitch less the
+# channel. Of all these outlines, the one nearest the target aspect ratio wins.
+# The plane's track grid may widen a channel by channel_snap, so the widest
+# channel taken leaves that much below channel_max.
 set choices {}
 foreach pitch $pitch_choices {
-    set height [expr {$pitch - $channel}]
-    set rows [expr {int(floor(($height - 2 * $core_margin) / $row_height))}]
-    set core_height [expr {$rows * $row_height}]
-    set core_width [expr {$swapped_area / ($target_utilization / 100.0) / $core_height}]
-    set sites [expr {int(ceil($core_width / $site_width))}]
-    set core_width [expr {$sites * $site_width}]
-    set width [expr {$core_width + 2 * $core_margin}]
-    set aspect [expr {$height / $width}]
-    lappend choices [list [expr {abs($aspect - $target_aspect)}] $pitch $height $width $core_width $core_height $aspect]
+    set steps [expr {int(floor(($channel_max - $channel_snap - $channel_min) / $channel_step + 1e-9))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set channel [expr {$channel_min + $step * $channel_step}]
+        set height [expr {$pitch - $channel}]
+        set rows [expr {int(floor(($height - 2 * $core_margin) / $row_height))}]
+        set core_height [expr {$rows * $row_height}]
+        set core_width [expr {$swapped_area / ($target_utilization / 100.0) / $core_height}]
+        set sites [expr {int(ceil($core_width / $site_width))}]
+        set core_width [expr {$sites * $site_width}]
+        set width [expr {$core_width + 2 * $core_margin}]
+        set aspect [expr {$height / $width}]
+        lappend choices [list [expr {abs($aspect - $target_aspect)}] $pitch $height $width $core_width $core_height $aspect $channel]
+    }
 }
-lassign [lindex [lsort -real -index 0 $choices] 0] miss pitch height width core_width core_height aspect
+if {$choices eq {}} {
+    error "no tile height fits a pitch of $pitch_choices with a channel of $channel_min to $channel_max um"
+}
+lassign [lindex [lsort -real -index 0 $choices] 0] miss pitch height width core_width core_height aspect channel
 
 set report [open $reports_dir/floorplan.rpt w]
 puts $report [format "cells %d, flops %d" [llength [$block getInsts]] $flops]
 puts $report [format "area after synthesis %.1f um2, after the swap %.1f um2" $cell_area $swapped_area]
-foreach choice $choices {
-    puts $report [format "pitch %.0f: outline %.3f x %.3f um, aspect %.2f" {*}[lrange $choice 1 3] [lindex $choice 6]]
+foreach pitch_choice $pitch_choices {
+    set best [lindex [lsort -real -index 0 [lsearch -all -inline -real -index 1 $choices $pitch_choice]] 0]
+    puts $report [format "pitch %.0f: nearest outline %.3f x %.3f um, aspect %.2f, channel %.1f um" \
+        [lindex $best 1] [lindex $best 3] [lindex $best 2] [lindex $best 6] [lindex $best 7]]
 }
 puts $report [format "chosen pitch %.0f um, channel %.1f um, outline %.3f x %.3f um, core %.3f x %.3f um, aspect %.2f" \
     $pitch $channel $width $height $core_width $core_height $aspect]

@@ -12,22 +12,30 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # TILE PITCH
-# The pitch is the tile's height plus the channel that the tile flow left
-# between stacked tiles, and must be one that the bump grid repeats on.
+# The pitch is the one of the bump grid's choices that leaves a channel of
+# channel_min to channel_max above the tile; the channel is what is left.
 set tile_view [interp create]
 $tile_view eval [list source $tile_settings]
-set tile_channel [$tile_view eval {set channel}]
+set channel_min [$tile_view eval {set channel_min}]
 set channel_max [$tile_view eval {set channel_max}]
 set pitch_choices [$tile_view eval {set pitch_choices}]
 interp delete $tile_view
 set tile [$db findMaster $tile_master]
 set tile_width [microns [$tile getWidth]]
 set tile_height [microns [$tile getHeight]]
-set pitch [expr {$tile_height + $tile_channel}]
-if {[lsearch -real $pitch_choices $pitch] < 0 || $tile_channel > $channel_max} {
-    error [format "tile %.3f um tall with a %.1f um channel gives a pitch of %.3f um, not one of %s" \
-        $tile_height $tile_channel $pitch $pitch_choices]
+set pitch 0.0
+foreach choice $pitch_choices {
+    set gap [expr {$choice - $tile_height}]
+    if {$gap >= $channel_min - 1e-6 && $gap <= $channel_max + 1e-6} {
+        set pitch $choice
+        break
+    }
 }
+if {$pitch == 0.0} {
+    error [format "tile %.3f um tall leaves no channel of %.1f to %.1f um in a pitch of %s" \
+        $tile_height $channel_min $channel_max $pitch_choices]
+}
+set tile_channel [expr {$pitch - $tile_height}]
 
 # DIE
 # Eight pitches tall. The width is the sum of the strips, rounded up to whole
@@ -218,7 +226,7 @@ place_pins -hor_layers $west_pin_layers -ver_layers $north_pin_layers \
 
 # REPORT
 set report [open $reports_dir/floorplan.rpt w]
-puts $report [format "tile %.3f x %.3f um, channel %.1f um, pitch %.1f um" $tile_width $tile_height $tile_channel $pitch]
+puts $report [format "tile %.3f x %.3f um, channel %.3f um, pitch %.1f um" $tile_width $tile_height $tile_channel $pitch]
 puts $report [format "die %.1f x %.1f um, core %.3f x %.3f um" $die_width $die_height \
     [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
 puts $report [format "strips west to east: ingress %.2f, channel %.2f (at least %.2f), tiles %.3f, east %.2f um" \

@@ -8,6 +8,7 @@ set rtl_files {
     rtl/xbar_pkg.sv
     rtl/*.sv
 }
+set rtl_files [configured_sources $rtl_files]
 set blackboxes {xbar_tile}
 set macros {fakeregfile_64x64}
 set reset_inputs {rst_n presetn}
@@ -32,7 +33,7 @@ set apb_clock pclk                  ;# its flops make the last chain
 set tile_settings flow/xbar_tile.cfg.tcl
 set tile_master xbar_tile
 set tile_sdc constraints/xbar_tile.func.sdc
-set tile_views_dir build/xbar_plane/tile_views
+set tile_views_dir $build_root/xbar_plane/tile_views
 if {[info exists ::env(TILE_VIEWS_DIR)]} {
     set tile_views_dir $::env(TILE_VIEWS_DIR)
 }

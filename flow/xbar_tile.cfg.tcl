@@ -9,6 +9,7 @@ set rtl_files {
     rtl/xbar_sync.sv
     rtl/xbar_tile*.sv
 }
+set rtl_files [configured_sources $rtl_files]
 set blackboxes {}
 set macros {}
 set reset_inputs {rst_n}
@@ -21,8 +22,10 @@ set target_utilization 52.0         ;# post-swap cells over the core, percent
 set utilization_tolerance 1.0       ;# either way, percent
 set bump_pitch 50.0
 set pitch_choices {100.0 150.0}
-set channel 4.0                     ;# between stacked tiles
+set channel_min 4.0                 ;# between stacked tiles, a free choice
 set channel_max 10.0
+set channel_step 0.5
+set channel_snap 0.048              ;# the plane puts tiles on the 48 nm track grid, which may widen a channel by that much
 set target_aspect 3.0               ;# height over width
 set aspect_tolerance 0.3            ;# "about 3:1" reads as 2.7:1 to 3.3:1
 set core_margin 1.08                ;# die edge to core on every side

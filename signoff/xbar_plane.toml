@@ -1,10 +1,18 @@
 include = ["signoff/xbar_plane.limits.toml", "signoff/xbar_plane.sources.toml"]
-design = "designs/xbar_plane.json"
+design = "$designs/xbar_plane.json"
+
+# CONFIGURATION
+# Release 2.0 builds in build/ from the design files in designs/. Release
+# 1.0's configuration (two inputs per buffer) builds in build/ipb2 from a
+# generated copy of them: make passes -D build=... -D designs=... for it.
+[vars]
+build = "build"
+designs = "designs"
 
 [files]
-synth = "build/xbar_plane/1_synth.v"
-def = "build/xbar_plane/6_1_finish.def"
-gds = "build/xbar_plane/out/xbar_plane.gds"
+synth = "$build/xbar_plane/1_synth.v"
+def = "$build/xbar_plane/6_1_finish.def"
+gds = "$build/xbar_plane/out/xbar_plane.gds"
 
 [[mode]]
 name = "func"
@@ -72,9 +80,9 @@ model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "xbar_tile"
-lef = "build/xbar_tile/out/xbar_tile.lef"
-gds = "build/xbar_tile/out/xbar_tile.gds"
-lib = { slow = "build/xbar_tile/out/xbar_tile.slow.lib", typical = "build/xbar_tile/out/xbar_tile.typical.lib", fast = "build/xbar_tile/out/xbar_tile.fast.lib" }
+lef = "$build/xbar_tile/out/xbar_tile.lef"
+gds = "$build/xbar_tile/out/xbar_tile.gds"
+lib = { slow = "$build/xbar_tile/out/xbar_tile.slow.lib", typical = "$build/xbar_tile/out/xbar_tile.typical.lib", fast = "$build/xbar_tile/out/xbar_tile.fast.lib" }
 
 # SCAN
 [[inserted]]

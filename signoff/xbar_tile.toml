@@ -1,10 +1,18 @@
 include = "signoff/xbar_tile.limits.toml"
-design = "designs/xbar_tile.json"
+design = "$designs/xbar_tile.json"
+
+# CONFIGURATION
+# Release 2.0 builds in build/ from the design files in designs/. Release
+# 1.0's configuration (two inputs per buffer) builds in build/ipb2 from a
+# generated copy of them: make passes -D build=... -D designs=... for it.
+[vars]
+build = "build"
+designs = "designs"
 
 [files]
-synth = "build/xbar_tile/1_synth.v"
-def = "build/xbar_tile/6_1_finish.def"
-gds = "build/xbar_tile/6_1_finish.gds"
+synth = "$build/xbar_tile/1_synth.v"
+def = "$build/xbar_tile/6_1_finish.def"
+gds = "$build/xbar_tile/6_1_finish.gds"
 
 [[mode]]
 name = "func"

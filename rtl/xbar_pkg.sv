@@ -16,7 +16,8 @@ package xbar_pkg;
   localparam int CREDIT_W = $clog2(CELL_SLOTS + 1);
 
   // CROSSPOINT BUFFERS
-  localparam int INPUTS_PER_BUFFER = 4;             // 2 or 4
+  localparam int INPUTS_PER_BUFFER = 4;             // 2 or 4; 4 since release 2.0, whose tile meets the
+                                                    // 3:1 outline that the layout target check failed at 2 (run F1)
   localparam int BUFFERS = PORTS / INPUTS_PER_BUFFER;
   localparam int BUFFER_SLOTS = 2;
   localparam int XP_COUNT_W = $clog2(BUFFER_SLOTS + 1);

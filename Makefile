@@ -333,7 +333,8 @@ include flow/plane.mk
 # and coverage of its own RTL. The tile's flow runs through placement with
 # its gate, equivalence and layout check, and each level's constraints are
 # held to its limits before routing: the tile on its placed DEF, the plane
-# on its synthesized netlist.
+# on its synthesized netlist. The own checks include the sustained, hot-spot,
+# starve and random runs built at two inputs per buffer.
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_CHECKS_xbar_tile ?= lock,design,bench,mutants,coverage
@@ -364,6 +365,7 @@ ci-early: $(BUILD)/xbar_tile/3_3_detail_place.odb $(BUILD)/xbar_plane/1_synth.v
 	$(SIGNOFF) run signoff/xbar_plane.toml $(SIGNOFF_VARS) --early $(BUILD)/xbar_plane/1_synth.v --out $(CI_OUT)/xbar_plane.early
 
 ci-own-checks: $(BUILD)/xbar_tile/3_3_detail_place.odb
+	@$(MAKE) --no-print-directory bench-ipb2
 	@$(MAKE) --no-print-directory check-reset-x LEVEL=tile RESET_X_STAGES="rtl 1_synth 3_3_detail_place"
 	@$(MAKE) --no-print-directory check-reset-x LEVEL=plane RESET_X_STAGES="rtl"
 	@$(MAKE) --no-print-directory check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES="3_3_detail_place"
@@ -385,7 +387,7 @@ signoff:
 	              "check-reset-x LEVEL=plane RESET_X_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=plane SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
-	              check-tile check-plane hierarchy-plane vt-mix-plane power-ratio ir-maps ir-hotspots bench-ipb4 instance-counts; do \
+	              check-tile check-plane hierarchy-plane vt-mix-plane power-ratio ir-maps ir-hotspots bench-ipb2 instance-counts; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -186,7 +186,10 @@ Findings
      - Run T7: +250.6 ps after the tree and repair, +245.9 ps routed and
        extracted at SS, no RTL change; the release run's sign-off of both
        levels. Bench at 4: ``+test=sustained`` (125.0), ``+test=single``
-       (100%), the tile bench's ``+test=loop`` (7 cycles)
+       (100%), the credit loop measured by the bound checks (7 cycles). The
+       review's cycle model against the bench, with scratch copies of the
+       RTL at L = 8, 9 and 13: specification, section Sustained workload at
+       four inputs per buffer
    * - Q2
      - The plan's clock split gave 300 ps to the tile pin and 250 ps inside
        the tile, so up to 550 ps could reach the ``tx_*`` registers, against

@@ -15,12 +15,14 @@ Murphi before the scheduler, credit unit and tile buffer RTL, with two models:
   ``clk`` edge, and every register of the loop table in the architecture plan
   is present, with only the stalls and bypasses that the specification states.
 
-``make model`` generates the variants at ``INPUTS_PER_BUFFER`` = 2 and 4 by
-sed into ``build/model``, translates them with rumur, compiles the verifiers
-with ``cc -O2 -mcx16`` and runs each with 4 threads and a 300 s limit. A
-time-out, a crash, a deadlock or a failed property fails the target.
-``make model-faults`` runs each model with a seeded fault and fails unless the
-expected property fails. Neither target runs in CI, and neither installs
+The committed models are at ``INPUTS_PER_BUFFER`` = 4, the design's value
+from release 2.0. ``make model`` runs them and their variants at 2, release
+1.0's value. It generates every variant by sed into ``build/model``,
+translates them with rumur, compiles the verifiers with ``cc -O2 -mcx16`` and
+runs each with 4 threads and a 300 s limit. A time-out, a crash, a deadlock or
+a failed property fails the target.
+``make model-faults`` runs the models with seeded faults (see Faults) and
+fails unless each stops on its expected property. Neither target runs in CI, and neither installs
 rumur. The runs below used rumur v2025.02.02-1.
 
 Message model
@@ -114,28 +116,29 @@ Sizes and run times
      - Size
      - States
      - Time
+   * - messages, 4 (the design)
+     - 4 inputs, 1 output, 1 input slot, 2 buffer slots, disable and
+       ``presetn`` (no broken cells, see below)
+     - 3,981,248
+     - 214 s
+   * - pipeline, 4 (the design)
+     - 4 inputs, 1 tile, VOQ depth 1, wait limit 2, no service check
+     - 2,026,261
+     - 69 s
    * - messages, 2
      - 2 inputs, 1 output, 3 input slots, 2 buffer slots, all events
      - 551,624
-     - 18 s
-   * - messages, 4
-     - 4 inputs, 1 output, 1 input slot, 2 buffer slots, no disable,
-       ``presetn`` or broken cells
-     - 82,944
-     - 5 s
+     - 13 s
    * - pipeline, 2
      - 2 inputs, 1 tile and 1 output elsewhere, VOQ depth 1, wait limit 2,
        service bound 34
      - 258,124
-     - 5 s
-   * - pipeline, 4
-     - 4 inputs, 1 tile, VOQ depth 1, wait limit 2, no service check
-     - 2,026,261
-     - 100 s
+     - 3 s
 
-Times are wall times with 4 threads, two runs at once, on the shared build
+Times are wall times with 4 threads, one run at a time, on the shared build
 machine. Every run ended with no error, no deadlock and, for the message
-model, every liveness constraint proved.
+model, every liveness constraint proved. The message model at 4 is the
+slowest and the nearest to the five-minute limit.
 
 What the models leave out
 -------------------------
@@ -146,9 +149,13 @@ The cuts were made to keep each run under five minutes.
   nothing, and the choice among VOQs is in the pipeline model. One run with
   two outputs and one input slot, safety properties only, explored 6,598,928
   states in 208 s without error. It is not part of ``make model``.
-* At 4 inputs per buffer the message model has one input slot per input and no
-  disable, ``presetn`` or broken cells. These act on one input's link credits,
-  which the run at 2 covers. With two slots the run did not finish in 280 s.
+* At 4 inputs per buffer the message model has one input slot per input.
+  Disable and ``presetn`` are in, but a broken cell needs a start of cell on a
+  second credit before the first cell ends, which one slot never gives, so
+  broken cells are left to the run at 2. With two slots the run did not finish
+  in 280 s even without disable and ``presetn``. Without ``presetn`` the run
+  at 4 takes 76 s, which is the cut to make if the full run passes five
+  minutes.
 * Beats are not modelled in the message model, so it does not check that no
   SRAM word is written before its previous occupant is read. That is a timing
   property, left to the RTL assertion. Stray beats, cells sent without a
@@ -160,14 +167,15 @@ The cuts were made to keep each run under five minutes.
   The service bound found (34) holds at that limit only.
 * At 4 inputs per buffer the pipeline model checks no service bound and gives
   the watched input no other work. With the service check and a bound of 40
-  the run took 213 s to find a longer wait (below), so a bound that holds
-  would not fit in the time.
+  the run took 213 s to find a longer wait (below), and with a bound of 60 it
+  found a longer one after 5,059,175 states in 216 s (3 threads), so a bound
+  that holds would not fit in the time.
 
 Faults
 ------
 
-Each model was run with a seeded fault, and each fault was found
-(``make model-faults``). The states are those explored up to the first error,
+Each model was run with a seeded fault at each value where the fault can
+occur, and each fault was found (``make model-faults``). The states are those explored up to the first error,
 which vary from run to run with the threads.
 
 .. list-table::
@@ -181,28 +189,34 @@ which vary from run to run with the threads.
    * - messages, 2 and 4
      - a counter grants every request while its count is above zero
      - crosspoint count within 0..2
-     - 36,077 and 7,849
-   * - messages, 2
+     - 55,347 and 153,049
+   * - messages, 2 and 4
      - a slot return on a disabled or unconfigured input pays no credit (no
        owed counter)
      - link credit conservation
-     - 164
+     - 152 and 2,285
    * - messages, 2
      - a broken cell returns its slot but no credit
      - link credit conservation
-     - 200
+     - 216
    * - pipeline, 2 and 4
      - a counter grants every request while its count is above zero
      - crosspoint count within 0..2
-     - 865 and 11,168
-   * - pipeline, 2
+     - 632 and 17,313
+   * - pipeline, 2 and 4
      - the head advances when the slot is freed
      - output idle while the next cell is ready
-     - 2,289
+     - 1,033 and 8,134
    * - pipeline, 2
      - no credit reservation
      - watched queue head not served within the bound
-     - 165,760
+     - 79,761
+
+Two faults are run at 2 only. The broken-cell fault needs a broken cell,
+which the message model at 4 cannot make with one input slot: seeded at 4 it
+ran to the end with no error, over the same 3,981,248 states as the fault-free
+run. The missing reservation shows only against the service bound, which the
+pipeline model at 4 leaves out.
 
 Without the reservation the watched input was also not served within 250
 edges (a separate run, not in the make target). Its requests and those of the
@@ -228,8 +242,10 @@ The rules of the specification held in every run. Three results go beyond it.
 * With the lowest input winning a reservation tie and a small limit, two low
   inputs can take the reservation in turn while the highest input waits at
   the limit. At a limit of 2 and 4 inputs per buffer the watched input waited
-  more than 39 edges this way. At 64 a served input needs 64 cycles to ask
-  again, so an input already at the limit goes first. This was not run at 64.
+  more than 60 edges this way. At 64 a served input needs 64 cycles to ask
+  again, so an input already at the limit goes first. This was not run at 64
+  in the model. The testbench's bound checks hold the rule in the RTL at 64
+  (no input takes a reservation twice while another waits at the limit).
 
 Decisions taken in the models
 -----------------------------
@@ -280,8 +296,8 @@ Each counterexample is a directed testbench case.
        ``xp_credit``. Count within 0 to 2, no start of cell for a full buffer,
        three cells delivered once and in order.
    * - over-grant at 4
-     - Build at 4 inputs per buffer. After reset, inputs 0 to 3 each complete
-       a cell for output 0 so that all four ask in one cycle.
+     - The design at 4 inputs per buffer. After reset, inputs 0 to 3 each
+       complete a cell for output 0 so that all four ask in one cycle.
      - Two grants, then one per returned credit. Both assertions hold, four
        cells delivered once.
    * - credit during presetn

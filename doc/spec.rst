@@ -46,9 +46,9 @@ wrappers.
      - 8
      - VOQ choice, SRAM read addresses, spine register
    * - ``xbar_credit_unit``
-     - 4
+     - 2
      - one crosspoint credit counter per output for a group of
-       ``INPUTS_PER_BUFFER`` inputs (2 copies at 4)
+       ``INPUTS_PER_BUFFER`` inputs (4 copies at 2)
    * - ``xbar_reset_ctrl``
      - 1
      - reset synchronizers of both domains, core reset pipeline
@@ -63,10 +63,10 @@ wrappers.
      - 1 per tile
      - capture registers of the 8 x 69 spine bits
    * - ``xbar_tile_slots``
-     - 4 per tile
+     - 2 per tile
      - slot control of one buffer (allocation, head, free, credit)
    * - ``xbar_tile_storage``
-     - 4 per tile
+     - 2 per tile
      - 2 slots x 8 beat registers of 64 bits, one ``xbar_clock_gate`` per
        beat register
    * - ``xbar_tile_arbiter``
@@ -77,9 +77,12 @@ wrappers.
      - read mux and output register
 
 The sizes live in ``xbar_pkg``: 8 ports, 8 beats of 64 bits, 8 cell slots per
-input, ``INPUTS_PER_BUFFER`` = 2 (so 4 buffers per tile), 2 slots per buffer,
-``CREDIT_WAIT_LIMIT`` = 64, 32-bit counters, 4 scan chains per tile and 33 at
-the top.
+input, ``INPUTS_PER_BUFFER`` = 4 (so 2 buffers per tile and a 2-bit
+``xp_credit``), 2 slots per buffer, ``CREDIT_WAIT_LIMIT`` = 64, 32-bit
+counters, 4 scan chains per tile and 33 at the top. Release 1.0 was built with
+``INPUTS_PER_BUFFER`` = 2 (4 buffers per tile, a 4-bit ``xp_credit`` and four
+credit units), and that configuration still builds and is simulated from the
+same sources.
 
 Data flow and pipeline
 ----------------------
@@ -117,9 +120,11 @@ wires with nothing after it.
 Crosspoint credit unit
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A group is ``INPUTS_PER_BUFFER`` adjacent inputs ({0,1}, {2,3}, {4,5},
-{6,7}). Its credit unit holds one counter per output, 0 to 2, reset to 2,
-which tracks the free slots of that group's buffer in that output's tile.
+A group is ``INPUTS_PER_BUFFER`` adjacent inputs, {0..3} and {4..7} (pairs
+{0,1} to {6,7} in release 1.0). Its credit unit holds one counter per output,
+0 to 2, reset to 2, which tracks the free slots of that group's buffer in that
+output's tile. With four members, up to four requests can meet on one counter
+in a cycle, and at most the count of them are granted.
 
 * In each cycle a counter grants at most as many requests as its count before
   that cycle's returns, in rotating priority. A loser retries the next cycle.
@@ -138,6 +143,14 @@ cycles the input reserves that counter, if it holds no reservation yet (lower
 input number first). While reserved, the counter grants only that input, and
 that input's scheduler picks the reserved VOQ first once the count is above
 zero. The reservation ends at that grant.
+
+At four inputs per buffer up to three other members can hold the reservation
+in turn while a head waits at the limit. A member that is served starts its
+count again from zero and needs 64 cycles to reach the limit, so a head
+already there is reserved before it, and no member may take the reservation
+twice during one such wait. The bound checks of the testbench hold this rule
+in every run, at either value. In the starve run at 4 a head waited at the
+limit behind up to two other members' reservations, for at most 27 cycles.
 
 Tile
 ~~~~
@@ -211,7 +224,22 @@ its input's spine idle.
 The loop is 7 cycles against the specification's bound of 13. At a 150 um
 tile pitch the spine and the credit wires would each need a retiming register
 at the column centre, and the loop would be 9. Any stage added later must be
-entered in this table, and the testbench measures the loop.
+entered in this table. The testbench measures the loop from the edge that
+frees a slot to the edge that writes beat 0 of the next cell into it, and finds
+7.
+
+At four inputs per buffer the loop has no spare cycle. With the inputs in step,
+each output receives the sustained workload as runs of four cells from one
+group, and the third cell of a run needs the slot of the first. That slot is
+held 9 cycles and refills after the loop, so the run keeps the output busy only
+while 9 + L <= 16, which holds at L = 7 with nothing to spare. The 13-cycle
+bound still stands, but any stage added to the loop loses throughput. The
+single stream falls to 16 / (9 + L), and with the inputs in step each run of
+four costs an idle cycle per added stage, about 121 cells per 1000 cycles at
+L = 8. The RTL drifts out of that pattern after a start-up loss and then
+measures 125.0 again on the sustained workload (see Sustained workload at four
+inputs per buffer), but that recovery rests on the inputs' phases and is not a
+margin to design to.
 
 Tile crossing and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,10 +281,12 @@ an output cycle that is lost is not recovered.
    * - sustained: back to back, input *i*'s *k*-th cell to output
        (*i* + *k*) mod 8
      - 125 cells per 1000 cycles
-     - 125.0 in the design review's cycle model at loops of 7 and 13
+     - 125.0 measured at 4 inputs per buffer and the loop of 7, with no
+       cycle to spare in the loop (see below)
    * - random destinations, back to back
      - measured and reported, no target
-     - about 117 in the cycle model (114 to 118)
+     - about 117 in the design review's cycle model (114 to 118) at 2
+       inputs per buffer, less at 4
    * - random destinations at the payload rate (50/64)
      - every offered cell delivered
      - 
@@ -278,11 +308,93 @@ two cells per 9 + L cycles against the 16 cycles that two cells take at line
 rate. The rate is 100% at L = 7 and about 89% at L = 9. This is one more
 reason to keep the 100 um pitch, which needs no retiming register.
 
+Sustained workload at four inputs per buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Input *i*'s *k*-th cell goes to output (*i* + *k*) mod 8, so while the inputs
+send in step, output *o* receives from inputs *o*, *o* - 1, *o* - 2 and so on,
+one per cell time. At four inputs per buffer that is four cells of one group
+in a row and then four of the other. If beat 0 of the first cell of a run is
+written at edge W, its last beat is loaded at W + 9 and its slot is written
+again at W + 9 + L. The third cell must be written by W + 16 to leave right
+behind the second, hence 9 + L <= 16.
+
+The design review's cycle model gave 122.9 cells per 1000 cycles at L = 13
+and 124.3 at L = 7 for four inputs per buffer, where the bench gives 125.0 at
+L = 7. We worked the difference out on the RTL. Scratch copies of the RTL with
+one, two and six extra registers on the credit return (L = 8, 9 and 13) were
+run through the same bench, with two small monitors: one counts the cells and
+idle cycles of each output from its first cell, the other records which group
+each cell on ``tx`` came from.
+
+.. list-table:: Sustained and single-stream rates at four inputs per buffer
+   :header-rows: 1
+   :widths: 16 17 17 17 17 16
+
+   * - loop L
+     - single stream
+     - sustained, bench window
+     - sustained, 3,000 cycles from the first cell
+     - idle output cycles before steady state
+     - longest run of one group at an output
+   * - 7, as built
+     - 125.0
+     - 125.0
+     - 125.0
+     - 0
+     - 4
+   * - 8
+     - 117.5
+     - 125.0
+     - 124.3
+     - 16
+     - 2
+   * - 9
+     - 110.8
+     - 125.0
+     - 124.3
+     - 16
+     - 2
+   * - 13
+     - 90.8
+     - 125.0
+     - 124.3
+     - 18
+     - 2
+
+Rates are cells per 1000 cycles on the lowest output. The bound checks
+measured the loops of the copies at 8, 9 and 13, and their single streams
+follow 16 / (9 + L).
+
+At L = 7 the inputs stay in step (output 0 receives inputs 2, 1, 0, 7, 6, 5,
+4, 3 in turn), the runs of four just fit, and no output is idle for a cycle
+from its first cell on, over any window. With a longer loop the first runs of
+four stall, each output loses 16 to 18 cycles, and the inputs settle one or two
+cell times apart (at L = 13 output 0 receives inputs 4, 2, 1, 7, 0, 6, 5, 3 in
+turn). An output then receives at most two cells of one group in a row, so a
+slot has three cell times to turn over, and the sustained rate is 125.0
+again. Every input kept its framed order on the spine
+in these runs (8,988 of 8,996 cells at L = 13 went to the output after the
+previous one), so the recovery comes from the inputs' relative phase and not
+from VOQs overtaking each other. At two inputs per buffer the copies with
+L = 9 and 13 lost no cycle at all.
+
+So the model's 122.9 at L = 13 and the plan's 121 at L = 8 describe the inputs
+held in step, which the RTL keeps only while the loop is 7. The RTL gives no
+figure below 125.0 at L = 7 in any window, so the model's 124.3 there does not
+describe this pipeline. It equals what the RTL gives at L = 8 to 13 on a
+3,000-cycle window counted from the first cell, so it is consistent with a
+model that counted a start-up loss, but we did not have the model to confirm
+that. The bench counts whole cell times after 1,000 cycles of warm-up, as the
+interface specification defines, and at L = 7 it gives 125.0 also when
+counted from each output's first cell.
+
 Inputs per buffer
 ~~~~~~~~~~~~~~~~~
 
-``INPUTS_PER_BUFFER`` is 2. The first synthesis of the tile gave these counts
-(SS Liberty, ideal clock, before the scan swap):
+``INPUTS_PER_BUFFER`` is 4 from release 2.0, and was 2 in release 1.0. The
+first synthesis of the tile gave these counts (SS Liberty, ideal clock, before
+the scan swap):
 
 .. list-table:: First synthesis of the tile
    :header-rows: 1
@@ -304,12 +416,12 @@ Inputs per buffer
      - 32
      - 1,009
 
-We keep 2 for two reasons. It comes nearer the requirements' size estimate of
-the tile. And at 4 the two slots of a buffer can run short when three cells of
-a group meet one output within one loop, which gave 122.9 cells per 1000
-cycles (124.3 at L = 7) in the cycle model, below the target. The value 4 is
-taken only after a sustained run of a bench built at 4 shows the target
-(design review, item R5). The RTL keeps the parameter.
+Release 1.0 kept 2, because it came nearer the requirements' size estimate of
+the tile and because the cycle model put 4 below the target. Release 2.0 takes
+4, because at 2 the tile cannot reach its outline target (see Tile outline).
+The sustained run of the bench at 4 shows the target, with the loop as built
+and no cycle to spare (design review, item R5). The RTL keeps the parameter,
+and a bench built at 2 keeps release 1.0's configuration under test.
 
 The requirements estimated about 25,000 instances for the tile. The planned
 logic is about 8,700 cells (8,686 in the first synthesis of the tile), and
@@ -864,7 +976,8 @@ same testbench with one tile as the instance, and by a tile bench of its own.
    * - ``+test=virus``
      - power and IR at both levels, with every data bit toggling on every beat
    * - ``+test=random``
-     - the random-destination figure and idle cycles per output
+     - the random-destination figure and idle cycles per output, printed as
+       ``FIGURE random_output_cells_per_kcycle N`` (mean of the outputs)
    * - ``+test=payload``
      - no loss at the payload rate, and an empty plane after the last offer
    * - ``+test=errors``
@@ -878,8 +991,9 @@ same testbench with one tile as the instance, and by a tile bench of its own.
      - a reset in each ``clk`` and ``pclk`` cycle of a configuration write and
        of a snapshot
    * - ``+test=single``
-     - the VOQ order of each input in turn, cycle by cycle, while two hot
-       outputs hold back some of its VOQs, then the single-stream rate, no
+     - the VOQ order of each input in turn, cycle by cycle, while the other
+       groups hold back its VOQs for one or two hot outputs (one at 4
+       inputs per buffer, two at 2), then the single-stream rate, no
        gap between a buffer's two cells, the credit loop and the tile
        crossing against their bounds
    * - ``+test=hotspot``
@@ -890,15 +1004,18 @@ same testbench with one tile as the instance, and by a tile bench of its own.
      - the register map, errors, strobes and snapshots, and ``CORE_RESET``
        in the first read after ``rst_n`` rises at each phase of ``pclk``
    * - ``+test=starve``
-     - the starvation case above on every output, with each member of every
-       group as the victim, and the wait of every held cell bounded by the
+     - the starvation case above with every input as the victim on every
+       output, each round at a phase at which the victim starves without the
+       reservation, and the wait of every held cell bounded by the
        reservation, then for one member of each group a wait that reaches 64
-       cycles in the cycle of its grant, swept over the offsets of one credit
-       return period, after which the partner's cells must still leave,
-       and last two members of one group that each hold one cell for an
-       output that every other input floods, the higher one started 0 to 21
-       cycles later, whose cells must leave within one more turn of the
-       output than a single held cell
+       cycles in the cycle of its grant (reached at 2 inputs per buffer
+       only), swept over the offsets of one credit return period, after
+       which the partner's cells must still leave, and last the members of
+       one group (the pair at 2 inputs per buffer, three members while the
+       fourth floods at 4) that each hold one cell for an output that every
+       other input floods, each started 0 to 21 cycles after the one below
+       it, whose cells must leave within one more turn of the output per
+       member below than a single held cell
 
 .. list-table:: Other runs and checks
    :header-rows: 1
@@ -915,20 +1032,21 @@ same testbench with one tile as the instance, and by a tile bench of its own.
      - a reset of minimum length while every buffer holds cells and a
        credit is owed to the top, on the edge that frees a slot of each
        buffer and on an earlier beat, with ``xp_credit`` low after every
-       edge of it, then a cell from every input in the first cycle after
-       it
-   * - bench built at 4 inputs per buffer
-     - sustained and hot-spot figures at 4, four first cells to one output
-       with the scoreboard and the count and slot assertions, and the starve
-       run, where two members of a group can wait on one output while
-       another member of theirs floods it
+       edge of it, then a cell from as many inputs of every group as a
+       buffer has slots, drawn at random, in the first cycle after it
+   * - bench built at 2 inputs per buffer (``make bench-ipb2``, in CI)
+     - release 1.0's configuration: the sustained and hot-spot figures, the
+       starve run with its bound checks and the random-destination figure
+       at 2
    * - checks bound into the plane
-     - in every run of ``make bench`` and ``make bench-ipb4``, that every
-       tile leaves reset on the edge on which the core does, and at 2 inputs
-       per buffer that no VOQ head reaches the 64-cycle wait while another
-       input of its group holds that output's reservation (at 4 such waits
-       are counted), from internal state that the sign-off's bench, held to
-       the ports, does not read
+     - in every run of ``make bench`` and ``make bench-ipb2``, that every
+       tile leaves reset on the edge on which the core does, that no input
+       takes an output's reservation twice while another input of its group
+       waits at the 64-cycle limit for it, and at 2 inputs per buffer that no
+       head reaches the limit while the other input of its pair holds that
+       reservation, from internal state that the sign-off's bench, held to
+       the ports, does not read. They also measure the credit loop, from a
+       freed slot to beat 0 of the next cell written into it
    * - ``+test=drops`` (``make bench-long``)
      - every ``DROPPED`` counter past bit 27, from a lone SOC on every input
        in every cycle (2^27 drops, about 134 million cycles), then good cells

@@ -1,11 +1,10 @@
 const
-  INPUTS_PER_BUFFER: 2;                       -- 2 or 4, set by the make rule
+  INPUTS_PER_BUFFER: 4;                       -- 2 for release 1.0, set by the make rule
   FAULT: 0;                                   -- 0 for the design, else a seeded fault
   OUTPUTS: 1;                                 -- counters of other outputs are independent
   INPUT_SLOTS: (INPUTS_PER_BUFFER = 2) ? 3 : 1;   -- cut down at 4 for the run time
   BUFFER_SLOTS: 2;
   MAX_SEQ: INPUT_SLOTS + BUFFER_SLOTS + 1;
-  LINK_EVENTS: INPUTS_PER_BUFFER = 2;         -- disable, presetn and broken cells, left out at 4
 
 -- Seeded faults (FAULT):
 --   1  a counter grants every request while its count is above zero
@@ -232,7 +231,7 @@ ruleset i: Input; o: Output do
   -- A start of cell before the 8th beat drops the partial cell. Its slot counts as returned
   -- and the new cell takes it over at once, so the occupancy stays as it was.
   rule "linecard breaks a cell with a new start of cell"
-    LINK_EVENTS & lc_credits[i] > 0 & receiving[i]
+    lc_credits[i] > 0 & receiving[i]
   ==>
   begin
     if FAULT != 3 then
@@ -410,7 +409,7 @@ end;
 
 ruleset i: Input; v: boolean do
   rule "software writes INPUT_ENABLE"
-    LINK_EVENTS & config_valid & core_enable[i] != v
+    config_valid & core_enable[i] != v
   ==>
   begin
     apb_enable[i] := v;
@@ -431,7 +430,7 @@ end;
 -- Each reset is taken once per run. Unlimited resets would satisfy the liveness check by throwing
 -- the waiting cells away.
 rule "presetn pulse"
-  LINK_EVENTS & apb_resets_left > 0
+  apb_resets_left > 0
 ==>
 begin
   for i: Input do

@@ -1,5 +1,5 @@
 const
-  INPUTS_PER_BUFFER: 2;                       -- 2 or 4, set by the make rule
+  INPUTS_PER_BUFFER: 4;                       -- 2 for release 1.0, set by the make rule
   FAULT: 0;                                   -- 0 for the design, else a seeded fault
   OUTPUTS: 1;                                 -- tiles and counters in the model
   ELSEWHERE: OUTPUTS;                         -- an output outside the model, always with credit

@@ -1,6 +1,7 @@
 # PROTOCOL MODELS
 # The variants in build/model are generated from the two committed models by sed, one per
-# INPUTS_PER_BUFFER value and seeded fault, and are never edited by hand. Rumur itself is not
+# INPUTS_PER_BUFFER value and seeded fault, and are never edited by hand. The committed models
+# are the design's, at 4, and the variants at 2 are release 1.0's. Rumur itself is not
 # installed here.
 
 MODEL_SRC := model
@@ -21,20 +22,24 @@ MODEL_FAULTS := \
   credit_messages_ipb2_fault1 \
   credit_messages_ipb4_fault1 \
   credit_messages_ipb2_fault2 \
+  credit_messages_ipb4_fault2 \
   credit_messages_ipb2_fault3 \
   credit_pipeline_ipb2_fault1 \
   credit_pipeline_ipb4_fault1 \
   credit_pipeline_ipb2_fault2 \
+  credit_pipeline_ipb4_fault2 \
   credit_pipeline_ipb2_fault3
 
 # Expected report of each fault run
 EXPECT_credit_messages_ipb2_fault1 := invariant "crosspoint count within 0..2" failed
 EXPECT_credit_messages_ipb4_fault1 := invariant "crosspoint count within 0..2" failed
 EXPECT_credit_messages_ipb2_fault2 := invariant "link credit conservation" failed
+EXPECT_credit_messages_ipb4_fault2 := invariant "link credit conservation" failed
 EXPECT_credit_messages_ipb2_fault3 := invariant "link credit conservation" failed
 EXPECT_credit_pipeline_ipb2_fault1 := invariant "crosspoint count within 0..2" failed
 EXPECT_credit_pipeline_ipb4_fault1 := invariant "crosspoint count within 0..2" failed
 EXPECT_credit_pipeline_ipb2_fault2 := output idle for a cycle while the next cell of the buffer is ready
+EXPECT_credit_pipeline_ipb4_fault2 := output idle for a cycle while the next cell of the buffer is ready
 EXPECT_credit_pipeline_ipb2_fault3 := watched queue head not served within the bound
 
 .PHONY: model model-faults
@@ -53,7 +58,7 @@ $(MODEL_OUT)/%.m: $(MODEL_SRC)/credit_messages.m $(MODEL_SRC)/credit_pipeline.m
 	ipb=$${rest%%_*}; \
 	fault=0; \
 	case $$rest in *_fault*) fault=$${rest#*_fault};; esac; \
-	sed -e "s/^  INPUTS_PER_BUFFER: 2;/  INPUTS_PER_BUFFER: $$ipb;/" \
+	sed -e "s/^  INPUTS_PER_BUFFER: 4;/  INPUTS_PER_BUFFER: $$ipb;/" \
 	    -e "s/^  FAULT: 0;/  FAULT: $$fault;/" $$source > $@.tmp; \
 	grep -q "^  INPUTS_PER_BUFFER: $$ipb;" $@.tmp; \
 	grep -q "^  FAULT: $$fault;" $@.tmp; \
@@ -71,7 +76,7 @@ $(MODEL_OUT)/%.verifier: $(MODEL_OUT)/%.c
 # crash, a deadlock or any failed property fails the target.
 $(MODEL_OUT)/%.pass: $(MODEL_OUT)/%.verifier
 	rm -f $@
-	/usr/bin/time -f "wall %e s, peak %M KB" timeout $(MODEL_TIMEOUT) ./$< > $(MODEL_OUT)/$*.log 2>&1 || \
+	/usr/bin/time -f "wall %e s, peak %M KB" timeout $(MODEL_TIMEOUT) $(abspath $<) > $(MODEL_OUT)/$*.log 2>&1 || \
 	  { status=$$?; tail -n 40 $(MODEL_OUT)/$*.log; echo "model $* failed (status $$status)"; exit 1; }
 	grep -q "No error found" $(MODEL_OUT)/$*.log
 	grep -E "states, .* rules fired|wall" $(MODEL_OUT)/$*.log | tee $@
@@ -79,7 +84,7 @@ $(MODEL_OUT)/%.pass: $(MODEL_OUT)/%.verifier
 # A fault run must stop with the expected report, within the time-out.
 $(MODEL_OUT)/%.found: $(MODEL_OUT)/%.verifier
 	rm -f $@
-	status=0; timeout $(MODEL_TIMEOUT) ./$< > $(MODEL_OUT)/$*.log 2>&1 || status=$$?; \
+	status=0; timeout $(MODEL_TIMEOUT) $(abspath $<) > $(MODEL_OUT)/$*.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then \
 	  echo "fault $* not found (status $$status)"; exit 1; \
 	fi

@@ -1,9 +1,9 @@
 # TESTBENCH RUNS
-BENCH_DIR       ?= build/bench
+BENCH_DIR       ?= $(BUILD)/bench
 BENCH_PERIOD_NS ?= 1.0
 BENCH_RUNS      := $(shell sed -n '/^xbar_tb$$/,/^$$/s/^+test=//p' tb/runs.txt)
 TILE_BENCH_RUNS := $(shell sed -n '/^xbar_tile_tb$$/,/^$$/s/^+test=//p' tb/runs.txt)
-IPB4_RUNS       := sustained hotspot starve
+IPB2_RUNS       := sustained hotspot starve random
 
 # The simulator takes the kit's cell models and Verilator the bench's own
 BENCH_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -31,26 +31,26 @@ else \
 fi
 endef
 
-.PHONY: bench bench-verilator bench-sim bench-ipb4 bench-long
+.PHONY: bench bench-verilator bench-sim bench-ipb2 bench-long
 
 bench: bench-verilator bench-sim
 
 # FILE LISTS
-$(BENCH_DIR)/plane.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS) rtl/xbar_pkg.sv
+$(BENCH_DIR)/plane.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS) $(PACKAGE)
 	mkdir -p $(@D)
-	printf '%s\n' rtl/xbar_pkg.sv $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_CHECKS) > $@
+	printf '%s\n' $(PACKAGE) $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_CHECKS) > $@
 
-$(BENCH_DIR)/tile.f: $(TILE_RTL) $(TILE_TB) rtl/xbar_pkg.sv
+$(BENCH_DIR)/tile.f: $(TILE_RTL) $(TILE_TB) $(PACKAGE)
 	mkdir -p $(@D)
-	printf '%s\n' rtl/xbar_pkg.sv $(TILE_RTL) $(BENCH_CELLS) $(TILE_TB) > $@
+	printf '%s\n' $(PACKAGE) $(TILE_RTL) $(BENCH_CELLS) $(TILE_TB) > $@
 
-$(BENCH_DIR)/plane-vl.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS) $(BENCH_VL_CELLS) rtl/xbar_pkg.sv
+$(BENCH_DIR)/plane-vl.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS) $(BENCH_VL_CELLS) $(PACKAGE)
 	mkdir -p $(@D)
-	printf '%s\n' rtl/xbar_pkg.sv $(BENCH_RTL) $(BENCH_VL_CELLS) $(BENCH_TB) $(BENCH_CHECKS) > $@
+	printf '%s\n' $(PACKAGE) $(BENCH_RTL) $(BENCH_VL_CELLS) $(BENCH_TB) $(BENCH_CHECKS) > $@
 
-$(BENCH_DIR)/tile-vl.f: $(TILE_RTL) $(TILE_TB) $(BENCH_VL_CELLS) rtl/xbar_pkg.sv
+$(BENCH_DIR)/tile-vl.f: $(TILE_RTL) $(TILE_TB) $(BENCH_VL_CELLS) $(PACKAGE)
 	mkdir -p $(@D)
-	printf '%s\n' rtl/xbar_pkg.sv $(TILE_RTL) $(BENCH_VL_CELLS) $(TILE_TB) > $@
+	printf '%s\n' $(PACKAGE) $(TILE_RTL) $(BENCH_VL_CELLS) $(TILE_TB) > $@
 
 # VERILATOR
 $(BENCH_DIR)/vl/obj/Vxbar_tb: $(BENCH_DIR)/plane-vl.f
@@ -69,7 +69,9 @@ bench-verilator: $(BENCH_DIR)/vl/obj/Vxbar_tb $(BENCH_DIR)/vl-tile/obj/Vxbar_til
 	@for run in $(TILE_BENCH_RUNS); do \
 	  $(call bench_run,$(BENCH_DIR)/vl-tile/obj/Vxbar_tile_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/vl-tile/$$run.log); \
 	done
-	@grep -h '^FIGURE' $(BENCH_DIR)/vl/sustained.log
+	@grep -h '^FIGURE' $(BENCH_DIR)/vl/sustained.log $(BENCH_DIR)/vl/random.log
+	@grep -h '^reservations' $(BENCH_DIR)/vl/starve.log
+	@grep -h '^credit loop' $(BENCH_DIR)/vl/single.log
 	@! ls $(BENCH_DIR)/vl/*.failed $(BENCH_DIR)/vl-tile/*.failed > /dev/null 2>&1
 
 # SIMULATOR
@@ -78,32 +80,34 @@ bench-sim: $(BENCH_DIR)/plane.f $(BENCH_DIR)/tile.f
 	@mkdir -p $(BENCH_DIR)/sim
 	@rm -f $(BENCH_DIR)/sim/*.failed
 	@for run in $(BENCH_RUNS); do \
-	  $(call bench_run,$(SIM_RUN) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/$$run.log); \
+	  $(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/$$run.log); \
 	done
-	@$(call bench_run,$(SIM_RUN) $(SIM_RANDOM_START) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb +test=resets +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/resets-random-start.log)
+	@$(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_RANDOM_START) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb +test=resets +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/resets-random-start.log)
 	@for run in $(TILE_BENCH_RUNS); do \
-	  $(call bench_run,$(SIM_RUN) $(SIM_FILE_LIST) $(BENCH_DIR)/tile.f $(SIM_TOP) xbar_tile_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/tile-$$run.log); \
+	  $(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_FILE_LIST) $(BENCH_DIR)/tile.f $(SIM_TOP) xbar_tile_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/tile-$$run.log); \
 	done
-	@grep -h '^FIGURE' $(BENCH_DIR)/sim/sustained.log
+	@grep -h '^FIGURE' $(BENCH_DIR)/sim/sustained.log $(BENCH_DIR)/sim/random.log
+	@grep -h '^reservations' $(BENCH_DIR)/sim/starve.log
+	@grep -h '^credit loop' $(BENCH_DIR)/sim/single.log
 	@! ls $(BENCH_DIR)/sim/*.failed > /dev/null 2>&1
 
-# FOUR INPUTS PER BUFFER
-# A copy of the package with the other value of the parameter, never the committed one. The hot
-# spot run opens with the first cell of every input to one output in the same cycle. The starve
-# run is here too, because only a group of four has members left to flood an output while two
-# others starve on it.
-bench-ipb4: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS)
-	mkdir -p $(BENCH_DIR)/ipb4
-	sed 's/localparam int INPUTS_PER_BUFFER = 2;/localparam int INPUTS_PER_BUFFER = 4;/' rtl/xbar_pkg.sv > $(BENCH_DIR)/ipb4/xbar_pkg.sv
-	grep -q 'INPUTS_PER_BUFFER = 4;' $(BENCH_DIR)/ipb4/xbar_pkg.sv
-	printf '%s\n' $(BENCH_DIR)/ipb4/xbar_pkg.sv $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_CHECKS) > $(BENCH_DIR)/ipb4/plane.f
-	@rm -f $(BENCH_DIR)/ipb4/*.failed
-	@for run in $(IPB4_RUNS); do \
-	  $(call bench_run,$(SIM_RUN) $(SIM_FILE_LIST) $(BENCH_DIR)/ipb4/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/ipb4/$$run.log); \
+# TWO INPUTS PER BUFFER
+# Release 1.0's configuration, built from a copy of the package with the other value of the
+# parameter, never the committed one. The starve run is here because only at two does the bound
+# check hold that no head ever waits at the limit behind its partner's reservation, and the random
+# run gives the figure at two beside the one at four.
+bench-ipb2: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS)
+	mkdir -p $(BENCH_DIR)/ipb2
+	sed 's/localparam int INPUTS_PER_BUFFER = 4;/localparam int INPUTS_PER_BUFFER = 2;/' rtl/xbar_pkg.sv > $(BENCH_DIR)/ipb2/xbar_pkg.sv
+	grep -q 'INPUTS_PER_BUFFER = 2;' $(BENCH_DIR)/ipb2/xbar_pkg.sv
+	printf '%s\n' $(BENCH_DIR)/ipb2/xbar_pkg.sv $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) $(BENCH_CHECKS) > $(BENCH_DIR)/ipb2/plane.f
+	@rm -f $(BENCH_DIR)/ipb2/*.failed
+	@for run in $(IPB2_RUNS); do \
+	  $(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_FILE_LIST) $(BENCH_DIR)/ipb2/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/ipb2/$$run.log); \
 	done
-	@grep -h '^FIGURE\|^hotspot\|^starve' $(BENCH_DIR)/ipb4/sustained.log $(BENCH_DIR)/ipb4/hotspot.log $(BENCH_DIR)/ipb4/starve.log
-	@grep -h '^reservations' $(BENCH_DIR)/ipb4/starve.log
-	@! ls $(BENCH_DIR)/ipb4/*.failed > /dev/null 2>&1
+	@grep -h '^FIGURE\|^hotspot: output\|^starve\|^random destinations: outputs' $(BENCH_DIR)/ipb2/*.log
+	@grep -h '^reservations' $(BENCH_DIR)/ipb2/starve.log
+	@! ls $(BENCH_DIR)/ipb2/*.failed > /dev/null 2>&1
 
 # LONG RUNS
 # Runs far past the time budget of the sign-off's bench, in the simulator only. The drops run
@@ -114,7 +118,7 @@ bench-long: $(BENCH_DIR)/plane.f
 	@mkdir -p $(BENCH_DIR)/long
 	@rm -f $(BENCH_DIR)/long/*.failed
 	@for run in $(BENCH_LONG_RUNS); do \
-	  $(call bench_run,$(SIM_RUN) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/long/$$run.log); \
+	  $(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/long/$$run.log); \
 	done
 	@grep -h '^drops' $(BENCH_DIR)/long/drops.log
 	@! ls $(BENCH_DIR)/long/*.failed > /dev/null 2>&1

@@ -140,12 +140,12 @@ module xbar_tb;
   // must leave within the 64-cycle credit wait, a turn of the reservation that another member
   // holds, one turn of the output over its buffers to free a slot, a cell time on the input's
   // spine, the path to the output and two turns behind the buffer's other cell. Because a
-  // reservation goes to the lowest waiting input as soon as the last one ends, the higher cell of
-  // a starved pair may also wait out the lower one's reservation, one turn more.
+  // reservation goes to the lowest waiting input as soon as the last one ends, a higher member of
+  // a starved group may also wait out the reservations of the members below it, one turn more for
+  // each.
   localparam int WAIT_LIMIT = 64;
   localparam int TURN = BUFFERS * BEATS;
   localparam int STARVE_BOUND = WAIT_LIMIT + TURN + TURN + BEATS + 16 + 2 * TURN;
-  localparam int PAIR_BOUND = STARVE_BOUND + TURN;
   int watched [longint];
   int held_waiting [PORTS] = '{default: 0};
   int watched_count = 0;
@@ -624,8 +624,12 @@ module xbar_tb;
     $display("test %s seed %0d: %0d cycles, %0d cells delivered, %0d errors", test_name, seed, cycle,
              model.delivered, error_count);
     if (bound_checks) begin
-      $display("reservations: %0d taken, a head waited at most %0d cycles behind another input's, %0d cycles at the limit",
-               reservations_taken, wait_behind_worst, wait_behind_limit);
+      $display("reservations: %0d taken, a head at the limit waited at most %0d cycles behind %0d other inputs' reservations, %0d cycles in all, %0d waits reached the limit in the cycle of their grant",
+               reservations_taken, wait_behind_worst, reservations_ahead_worst, wait_behind_limit, limit_at_grant);
+      if (loop_shortest >= 0) begin
+        $display("credit loop: %0d cycles at the shortest from a freed slot to beat 0 of the next cell written into it",
+                 loop_shortest);
+      end
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -969,6 +973,23 @@ module xbar_tb;
     return lowest;
   endfunction
 
+  function automatic real highest_rate();
+    real highest = 0.0;
+    for (int o = 0; o < PORTS; o++) begin
+      real rate = window_cells[o] * 1000.0 / real'(window_end - window_start);
+      if (rate > highest) highest = rate;
+    end
+    return highest;
+  endfunction
+
+  function automatic real mean_rate();
+    int cells = 0;
+    for (int o = 0; o < PORTS; o++) begin
+      cells += window_cells[o];
+    end
+    return cells * 1000.0 / real'(PORTS * (window_end - window_start));
+  endfunction
+
   // Snapshot taken at idle, with every register read and compared
   task automatic idle_snapshot();
     wait_cycles(20);
@@ -1047,7 +1068,9 @@ module xbar_tb;
       $display("random destinations: output %0d %0.1f cells per 1000 cycles, %0d idle cycles in %0d", o,
                window_cells[o] * 1000.0 / window, window_idle[o], window);
     end
-    $display("random destinations: lowest output %0.1f cells per 1000 cycles", lowest_rate());
+    $display("random destinations: outputs %0.1f to %0.1f, mean %0.1f cells per 1000 cycles", lowest_rate(),
+             highest_rate(), mean_rate());
+    $display("FIGURE random_output_cells_per_kcycle %0.1f", mean_rate());
     while (!side_done) @(posedge clk);
     drain(3000);
     idle_credit_check();
@@ -1565,33 +1588,40 @@ module xbar_tb;
   endtask
 
   // VOQ ROTATION
-  // One input sends to every output while each input of the other groups streams to one of two
+  // One input sends to every output while each input of the other groups streams to one of the
   // hot outputs, so the input's VOQs for those outputs wait for credits and the others fill
-  // behind them. Cells of the input to the other outputs cross idle tiles, so they must start on
-  // tx exactly 7 cycles after the scheduler's turn for them.
+  // behind them. There are half as many hot outputs as groups (two at 2 inputs per buffer, one at
+  // 4), so that the input's cells for a hot output come at nine tenths of what its buffer gets
+  // there and its VOQ choice has more than one candidate. Cells of the input to the other outputs
+  // cross idle tiles, so they must start on tx exactly 7 cycles after the scheduler's turn for
+  // them.
+  localparam int HOT_OUTPUTS = BUFFERS / 2;
+
   task automatic rotation_phase(int source);
-    int hot [2];
+    int hot [HOT_OUTPUTS];
     int cold [$];
     longint start = cycle;
 
     hot[0] = $urandom_range(PORTS - 1);
-    hot[1] = (hot[0] + 1 + $urandom_range(PORTS - 2)) % PORTS;
+    if (HOT_OUTPUTS > 1) begin
+      hot[HOT_OUTPUTS - 1] = (hot[0] + 1 + $urandom_range(PORTS - 2)) % PORTS;
+    end
     for (int o = 0; o < PORTS; o++) begin
-      rotation_hot[o] = o == hot[0] || o == hot[1];
+      rotation_hot[o] = o == hot[0] || o == hot[HOT_OUTPUTS - 1];
       if (!rotation_hot[o]) cold.push_back(o);
     end
     rotation = new(source, last_pick[source]);
     for (int i = 0; i < PORTS; i++) begin
       if (i / INPUTS_PER_BUFFER != source / INPUTS_PER_BUFFER) begin
-        repeat (16) void'(linecard[i].add_cell(hot[i % 2]));
-        last_pick[i] = hot[i % 2];
+        repeat (16) void'(linecard[i].add_cell(hot[i % HOT_OUTPUTS]));
+        last_pick[i] = hot[i % HOT_OUTPUTS];
       end
     end
     for (int k = 0; k < 48; k++) begin
       if (k < 6) begin
-        void'(linecard[source].add_cell(hot[k % 2]));
+        void'(linecard[source].add_cell(hot[k % HOT_OUTPUTS]));
       end else begin
-        void'(linecard[source].add_cell($urandom_range(99) < 45 ? hot[$urandom_range(1)]
+        void'(linecard[source].add_cell($urandom_range(99) < 45 ? hot[$urandom_range(HOT_OUTPUTS - 1)]
                                                                   : cold[$urandom_range(cold.size() - 1)]));
       end
     end
@@ -1907,45 +1937,50 @@ module xbar_tb;
   endtask
 
   // STARVATION
-  // One member of every group streams to the hot output, and the other member (the victim) sends
-  // to the other outputs with one held cell for the hot output among them. The victims keep to
-  // different outputs in every cell time, so each asks for the hot output only once per cell.
-  // Every round shifts the victims' cell boundaries by one cycle against the output, because only
-  // some phases starve a victim without the reservation. The rounds visit every output with
-  // either member of each group as the victim.
-  task automatic starve_round(int hot, int victim_member, int phase);
-    int sent [PORTS] = '{default: 0};
-    xbar_cell item;
-    bit busy;
+  // One input (the victim) sends to the other outputs with one held cell for the hot output among
+  // them, and every other input streams to the hot output. The victim keeps to a different output
+  // in every cell time, so it asks for the hot output only in the cell time in which its held cell
+  // arrives and its spine would otherwise idle. Without the reservation it is served only if its
+  // group's counter gets a credit back in that cell time. The flood opens after one cell from the
+  // victim's group has crossed the hot output, so that the output's arbiter serves the other
+  // groups first and the returns to the victim's group fall at the same cycles in every round.
+  // The victim starts 4 cycles after the flood, the middle of the delays (1 to 7 at either value
+  // of INPUTS_PER_BUFFER) at which a victim without the reservation starved in every round. The
+  // rounds visit every input with every output as the hot one.
+  localparam int STARVE_PHASE = 4;
 
+  task automatic starve_round(int hot, int victim);
+    int sent = 0;
+    xbar_cell item;
+
+    void'(linecard[victim ^ 1].add_cell(hot));
+    drain(200);
     for (int i = 0; i < PORTS; i++) begin
-      if (i % INPUTS_PER_BUFFER != victim_member) begin
+      if (i != victim) begin
         repeat (10) void'(linecard[i].add_cell(hot));
       end
     end
-    for (int i = victim_member; i < PORTS; i += INPUTS_PER_BUFFER) begin
-      for (int k = 0; k < 20; k++) begin
-        item = linecard[i].add_cell(victim_dest(hot, i, sent[i]++));
-        if (k == 0) begin
-          item.idle_before = phase;
-        end
-        if (k == 6) begin
-          watch_cell(linecard[i].add_cell(hot));
-        end
+    for (int k = 0; k < 20; k++) begin
+      item = linecard[victim].add_cell(victim_dest(hot, victim, sent++));
+      if (k == 0) begin
+        item.idle_before = STARVE_PHASE;
+      end
+      if (k == 6) begin
+        watch_cell(linecard[victim].add_cell(hot));
       end
     end
 
-    // Victims busy until their held cells leave
+    // The victim stays busy until its held cell leaves
     do begin
       @(posedge clk);
-      busy = 0;
-      for (int i = victim_member; i < PORTS; i += INPUTS_PER_BUFFER) begin
-        if (held_waiting[i] > 0 && linecard[i].queue.size() < 2 && sent[i] < 200) begin
-          repeat (4) void'(linecard[i].add_cell(victim_dest(hot, i, sent[i]++)));
-        end
-        busy |= linecard[i].busy() || held_waiting[i] > 0;
+      if (held_waiting[victim] > 0 && linecard[victim].queue.size() < 2 && sent < 200) begin
+        repeat (4) void'(linecard[victim].add_cell(victim_dest(hot, victim, sent++)));
       end
-    end while (busy);
+    end while (linecard[victim].busy() || held_waiting[victim] > 0);
+
+    // The flood must be gone before the next round, or its cells block the next victim's other
+    // outputs, and a victim with nothing else to send asks for the hot output in every cycle.
+    drain(2000);
   endtask
 
   function automatic int victim_dest(int hot, int source, int index);
@@ -1959,13 +1994,15 @@ module xbar_tb;
   // cycle of its grant for one start offset in every 24, so the trials sweep a whole return
   // period. A reservation taken in that cycle would outlive the victim's last cell for the hot
   // output and hold the partner's cells for good. Only two groups flood, because with three the
-  // period of 32 divides the 64-cycle wait and the aligned cell meets a return on arrival.
+  // period of 32 divides the 64-cycle wait and the aligned cell meets a return on arrival. At
+  // four inputs per buffer only one other group exists, its period of 16 divides the wait in the
+  // same way, and the case is reached only in the run built at two (the bound checks count it).
   task automatic reservation_trial(int hot, int victim, int offset);
     int group = victim / INPUTS_PER_BUFFER;
     xbar_cell item;
 
     for (int i = 0; i < PORTS; i++) begin
-      if (i / INPUTS_PER_BUFFER != group && i / INPUTS_PER_BUFFER != (group + 1) % BUFFERS) begin
+      if (i / INPUTS_PER_BUFFER != group && (i / INPUTS_PER_BUFFER - group + BUFFERS) % BUFFERS >= BUFFERS - 2) begin
         repeat (4) void'(linecard[i].add_cell(hot));
       end
     end
@@ -1976,37 +2013,37 @@ module xbar_tb;
     drain(1000);
   endtask
 
-  // PAIR STARVATION
-  // Two members of one group (the pair) each hold one cell for the hot output among cells to the
-  // other outputs, while every other input floods it. The higher member starts lag cycles after
-  // the lower one, so its wait can reach the limit while the lower one holds the reservation, and
-  // it must reserve as soon as that ends. Each trial starts at the edge that starts a cell on the
-  // hot output, which fixes the pair's phase against the returned credits, and the lags step by 3
-  // to meet every phase of a cell time within three cell times. At two inputs per buffer the pair
-  // is a whole group, and only the other groups contend.
-  task automatic pair_trials(int hot, int low);
-    int high = low + 1;
+  // GROUP STARVATION
+  // The members of one group each hold one cell for the hot output among cells to the other
+  // outputs, while every other input floods it. At two inputs per buffer that is the pair. At four
+  // the highest member floods with the other group, so that the group's counter stays empty and
+  // the three below it wait together. Each member starts lag cycles after the one below it, so its
+  // wait can reach the limit while lower members hold the reservation, and it must reserve as soon
+  // as theirs end, a turn of the output more for each. Each trial starts at the edge that starts a
+  // cell on the hot output, which fixes the group's phase against the returned credits, and the
+  // lags step by 3 to meet every phase of a cell time within three cell times.
+  task automatic group_trials(int hot, int group);
+    int low = group * INPUTS_PER_BUFFER;
+    int high = low + (INPUTS_PER_BUFFER > 2 ? INPUTS_PER_BUFFER - 2 : INPUTS_PER_BUFFER - 1);
     int sent [PORTS] = '{default: 0};
     xbar_cell item;
     bit busy;
 
     for (int lag = 0; lag < 3 * BEATS; lag += 3) begin
       do begin
-        pair_flood(hot, low);
+        group_flood(hot, group);
         @(posedge clk);
       end while (out_start[hot] != cycle - 1);
       for (int i = low; i <= high; i++) begin
         item = linecard[i].add_cell(victim_dest(hot, i, sent[i]++));
-        if (i == high) begin
-          item.idle_before = lag;
-        end
+        item.idle_before = lag * (i - low);
         void'(linecard[i].add_cell(victim_dest(hot, i, sent[i]++)));
-        watch_cell(linecard[i].add_cell(hot), i == high ? PAIR_BOUND : STARVE_BOUND);
+        watch_cell(linecard[i].add_cell(hot), STARVE_BOUND + (i - low) * TURN);
       end
 
-      // Flood until both held cells leave and the pair is idle
+      // Flood until every held cell leaves and the group is idle
       do begin
-        pair_flood(hot, low);
+        group_flood(hot, group);
         busy = 0;
         for (int i = low; i <= high; i++) begin
           if (held_waiting[i] > 0 && linecard[i].queue.size() < 2) begin
@@ -2020,9 +2057,11 @@ module xbar_tb;
     drain(1000);
   endtask
 
-  function automatic void pair_flood(int hot, int low);
+  function automatic void group_flood(int hot, int group);
+    int low = group * INPUTS_PER_BUFFER;
+    int high = low + (INPUTS_PER_BUFFER > 2 ? INPUTS_PER_BUFFER - 2 : INPUTS_PER_BUFFER - 1);
     for (int i = 0; i < PORTS; i++) begin
-      if (i != low && i != low + 1 && linecard[i].queue.size() < 2) begin
+      if ((i < low || i > high) && linecard[i].queue.size() < 2) begin
         void'(linecard[i].add_cell(hot));
       end
     end
@@ -2032,13 +2071,13 @@ module xbar_tb;
     int held_cells;
     int stale_victims [4] = '{4, 1, 6, 3};
     int stale_outputs [4] = '{0, 5, 2, 7};
-    int pair_inputs [3] = '{4, 0, 6};          // even, to keep each pair inside one group
-    int pair_outputs [3] = '{2, 7, 4};
+    int trial_inputs [3] = '{4, 0, 6};         // an input of each trial's group
+    int trial_outputs [3] = '{2, 7, 4};
 
     power_up();
     set_turnaround(1, 4);
-    for (int round = 0; round < 2 * PORTS; round++) begin
-      starve_round((5 + round) % PORTS, 1 - (round + round / PORTS) % 2, round % BEATS);
+    for (int round = 0; round < PORTS * PORTS; round++) begin
+      starve_round((5 + round + round / PORTS) % PORTS, round % PORTS);
     end
     drain(3000);
     foreach (stale_victims[k]) begin
@@ -2052,11 +2091,11 @@ module xbar_tb;
 
     watched_count = 0;
     watched_worst = 0;
-    foreach (pair_inputs[k]) begin
-      pair_trials(pair_outputs[k], pair_inputs[k]);
+    foreach (trial_inputs[k]) begin
+      group_trials(trial_outputs[k], trial_inputs[k] / INPUTS_PER_BUFFER);
     end
-    $display("starve: %0d held cells of pairs left after at most %0d cycles, bounds %0d and %0d", watched_count,
-             watched_worst, STARVE_BOUND, PAIR_BOUND);
+    $display("starve: %0d held cells of the group trials left after at most %0d cycles, bounds %0d to %0d", watched_count,
+             watched_worst, STARVE_BOUND, STARVE_BOUND + (INPUTS_PER_BUFFER > 2 ? 2 : 1) * TURN);
     idle_credit_check();
     idle_snapshot();
   endtask
@@ -2119,7 +2158,7 @@ module xbar_tb;
       "crossing":  watchdog_cycles = 150000;
       "resets":    watchdog_cycles = 40000;
       "apb":       watchdog_cycles = 50000;
-      "starve":    watchdog_cycles = 55000;
+      "starve":    watchdog_cycles = 110000;
       "drops":     watchdog_cycles = (64'd1 << 27) + 100000;
       default:     watchdog_cycles = 20000;
     endcase

@@ -13,8 +13,11 @@ package xbar_tb_pkg;
   // Set only where the bench targets bind checks into the plane
   bit bound_checks = 0;
   int reservations_taken = 0;
-  int wait_behind_worst = 0;        // longest head wait while another member held the reservation
-  int wait_behind_limit = 0;        // cycles of such a wait at the limit
+  int wait_behind_worst = 0;        // longest wait at the limit behind other members' reservations
+  int wait_behind_limit = 0;        // cycles of such waits, all heads together
+  int reservations_ahead_worst = 0; // most other members reserved during one such wait
+  int limit_at_grant = 0;           // waits that reached the limit in the cycle of their grant
+  int loop_shortest = -1;           // cycles from a freed slot to beat 0 of the next cell in it
 
   // CELL IDENTITY
   localparam logic [3:0] TAG_MARK = 4'hA;

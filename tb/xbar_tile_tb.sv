@@ -421,8 +421,9 @@ module xbar_tile_tb;
   // RESET IN MID-TRAFFIC
   // Every input floods this tile with a top response longer than a cell, so every buffer holds
   // cells and a credit is owed to the top when rst_n asserts for the minimum length. Its first
-  // edge loads beat position of a cell of buffer g. Every input offers a cell in the first cycle
-  // after the reset, which fills every slot again.
+  // edge loads beat position of a cell of buffer g. In the first cycle after the reset as many
+  // inputs of each group as a buffer has slots, drawn at random, offer a cell, which fills every
+  // slot again.
   task automatic reset_in_traffic(int g, int position);
     string held = "";
     int owed = 0;
@@ -430,6 +431,7 @@ module xbar_tile_tb;
     longint first_cycle;
     int edges = 0;
     xbar_cell offered [PORTS];
+    bit offering [PORTS] = '{default: 0};
 
     response = TOP_RESPONSE + 4 + $urandom_range(4);
     for (int j = 0; j < PORTS; j++) begin
@@ -457,8 +459,16 @@ module xbar_tile_tb;
     fork
       begin
         #(RESET_HOLD);
-        for (int j = 0; j < PORTS; j++) begin
-          offered[j] = add_cell(j, int'(tile_index));
+        for (int g = 0; g < BUFFERS; g++) begin
+          int members [$];
+          for (int k = 0; k < INPUTS_PER_BUFFER; k++) begin
+            members.push_back(g * INPUTS_PER_BUFFER + k);
+          end
+          members.shuffle();
+          for (int k = 0; k < BUFFER_SLOTS; k++) begin
+            offering[members[k]] = 1;
+            offered[members[k]] = add_cell(members[k], int'(tile_index));
+          end
         end
         first_cycle = cycle + 1;
         rst_n = 1'b1;
@@ -480,7 +490,7 @@ module xbar_tile_tb;
 
     #(clk_period / 4.0);
     for (int j = 0; j < PORTS; j++) begin
-      if (offered[j].last_cycle != first_cycle) begin
+      if (offering[j] && offered[j].last_cycle != first_cycle) begin
         fail($sformatf("bench: %s started in cycle %0d, not in the first cycle %0d after the reset", offered[j].name(),
                        offered[j].last_cycle, first_cycle));
       end

@@ -123,7 +123,7 @@ named, with their versions, in [tools/README.rst](tools/README.rst).
 | `make signoff` | both levels from a clean build to GDS, then the sign-off command and the project's own checks |
 | `make handoff` | each level's GDS, LEF, Liberty at SS, TT and FF, netlist with scan chains, SPEF per corner and SDC per mode, in `build/handoff/` |
 | `make views-tile`, `make handoff-plane` | every stage of a level to GDS, with its views |
-| `make bench`, `make bench-ipb4` | the testbench in the simulator and Verilator with the plane's bound checks, and the runs built at four inputs per buffer |
+| `make bench`, `make bench-ipb2` | the testbench in the simulator and Verilator with the plane's bound checks, and the runs built at two inputs per buffer, release 1.0's configuration |
 | `make bench-long` | the drop-counter run (`+test=drops`), about 30 minutes |
 | `make ir-hotspots`, `make instance-counts` | the worst regions of the last IR maps, and placed instances by kind |
 | `make model` | the protocol models (needs the `rumur` package) |

@@ -274,7 +274,7 @@ inputs and the top's east strip buffers load the outputs.
      - spine beat data, 64 bits per input
    * - ``xp_credit``
      - out
-     - 4
+     - 2
      - ``clk``
      - derived in the specification, section Spine and credit budgets
      - crosspoint credit pulse, one bit per buffer (group)
@@ -314,9 +314,10 @@ captured ``sp_soc[j]`` is high and the captured ``sp_dest[j]`` equals
 
 ``xp_credit[g]`` is a one-cycle pulse for each slot of buffer *g* that is
 freed. Buffer *g* serves the inputs of group *g*, which are inputs
-*g*·IPB to *g*·IPB + IPB − 1, where IPB is ``INPUTS_PER_BUFFER`` (2, so the
-groups are {0,1}, {2,3}, {4,5}, {6,7} and ``xp_credit`` is 4 bits wide). At
-IPB = 4 the bus is 2 bits wide.
+*g*·IPB to *g*·IPB + IPB − 1, where IPB is ``INPUTS_PER_BUFFER`` (4 from
+release 2.0, so the groups are {0..3} and {4..7} and ``xp_credit`` is 2 bits
+wide). Release 1.0's configuration has IPB = 2, groups {0,1}, {2,3}, {4,5},
+{6,7} and a 4-bit bus.
 
 Ingress
 -------
@@ -893,19 +894,20 @@ needs no cycle-exact copy of the arbiters.
 
    * - requests in one cycle
      - outcome
-   * - two requests of one group for one output's crosspoint counter
+   * - two or more requests of one group for one output's crosspoint counter
      - at most as many grants as the count before this cycle's returns, in
        rotating priority, and a loser retries the next cycle (order free)
    * - two SOCs from inputs of one group for one output, at the tile
      - both cells are stored, because the counter never grants more than the
-       free slots, and the lower input number takes the earlier slot, so its
-       cell leaves that buffer first
+       free slots (two at most), and the lower input number takes the
+       earlier slot, so its cell leaves that buffer first
    * - a grant and a returned crosspoint credit on one counter
      - the grant is limited by the count before the return, the next count is
        count + returns − grants, and the returned credit can be granted from
        the next cycle
-   * - two inputs of one group reach the 64-cycle wait for one counter
-     - the lower input number takes the reservation, and the other input is
+   * - two or more inputs of one group reach the 64-cycle wait for one
+       counter
+     - the lowest input number takes the reservation, and the others are
        not granted on that counter until the reservation ends
    * - several buffers ready at one output's arbiter
      - round-robin over the buffers, starting after the buffer served last

@@ -4,8 +4,8 @@ set apb_period 10000
 set ingress_input_delay 450
 set egress_output_delay 500
 set apb_delay 4500
-set scan_input_delay 2000
-set scan_output_delay 2000
+set scan_input_delay 4500
+set scan_output_delay 4500
 set core_to_apb_bound 5000          ;# half a pclk period
 set apb_to_core_bound 1000          ;# one functional core period
 set reset_bound 1000                ;# raw resets to their synchronizers

@@ -6,8 +6,10 @@ set credit_output_delay 550         ;# tile pin to the credit register at the to
 set egress_output_delay 650         ;# tile pin through the east strip to tx_*
 set reset_input_delay 600           ;# one copy of the reset pipeline per tile, beside it
 set static_input_delay 50           ;# tile_index is tied off at the top
-set scan_input_delay 2000
-set scan_output_delay 2000
+set scan_input_delay 5200           ;# the plane's 4500, the top's hop to tile 7 and the clock offset
+set scan_enable_input_delay 6500    ;# the plane's 4500 and the top's scan_en tree
+set scan_input_min 40               ;# the top's hop into tile 0 is about 50 ps at FF, with no padding
+set scan_output_delay 5200          ;# as scan_in, for a chain run straight back to the south pins
 set setup_uncertainty 30
 set hold_uncertainty 8
 set derate 0.05
@@ -60,7 +62,9 @@ set_output_delay {*}$outside -max $egress_output_delay $egress
 set_output_delay {*}$outside -min 0 $egress
 
 # SCAN
-set_input_delay {*}$outside -max $scan_input_delay [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min $spine_input_min [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $scan_enable_input_delay [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_input_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $spine_input_min [get_ports scan_en]
+set_input_delay {*}$outside -min $scan_input_min [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_output_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -214,12 +214,13 @@ timing of run R4 across the hierarchy gives:
   past that arrival plus the 8 ps hold uncertainty.
 * The Liberty views carry the actual figures per corner.
 
-The shift constraints time the scan ports at 2.0 ns each way, while the
-interface specification grants them 4.5 ns, so the constraints leave the
-block 2.5 ns more than the specification does. Read at 4.5 ns, a build
-before the last grid change kept at least 4.7 ns of setup slack on the
-``clk`` chains; chain 32, on ``pclk``, was not read. The two must be brought
-together, and this stays open.
+In ``shift`` mode the constraints time the scan ports at the 4.5 ns of the
+interface specification each way, ``scan_in[32]`` and ``scan_out[32]`` on
+``pclk`` and the others on ``clk``. In run P8 the ``clk`` chains keep at
+least 4.80 ns of setup slack at SS and chain 32 at least 4.37 ns, and the
+least hold slack at a scan port is 21.9 ps, at FF. Inside the block the
+tile's own constraints take its scan ports after the top's wiring from the
+south pins, at 5.2 ns each way and 6.5 ns on ``scan_en``.
 
 The spine and crosspoint credit wires stay inside the block and set no
 condition on the chip.

@@ -295,13 +295,15 @@ inputs and the top's east strip buffers load the outputs.
      - in
      - 1
      - ``clk``
-     - 0 in func mode
+     - 0 in func mode, 6.5 ns input delay in shift mode (the top's 4.5 ns
+       and its ``scan_en`` tree)
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4 each
      - ``clk``
-     - shift mode only
+     - shift mode only, 5.2 ns each way (the top's 4.5 ns and its wiring
+       between the south pins and tile 7)
      - tile chains
 
 The spine carries, for each input *j*, a 69-bit beat (valid, SOC, destination,

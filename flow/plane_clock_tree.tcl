@@ -52,6 +52,51 @@ foreach inst [$block getInsts] {
 set tile_pins [lsort -integer -index 0 $tile_pins]
 set trunk_x [expr {$trunk_x - [dbu $clock_trunk_offset]}]
 
+# STRAP ROWS
+# Two BUFx24 side by side at each branch point drew their VDD current through
+# one stretch of rail and strap, which made the plane's worst VDD point. Each
+# trunk buffer now takes a row of its own that a VDD M6 strap crosses in the
+# trunk's column, so the two of a pair sit one strap pitch apart at least.
+set row_height [$trunk_master getHeight]
+set core_bottom [[$block getCoreArea] yMin]
+set trunk_strap_layer M6
+set strap_rows {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $trunk_strap_layer} {
+            continue
+        }
+        if {[$box getDX] > [$box getDY] && [$box xMin] <= $trunk_x && [$box xMax] >= $trunk_x} {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict set strap_rows [expr {$core_bottom + ($y - $core_bottom) / $row_height * $row_height}] 1
+        }
+    }
+}
+set strap_rows [lsort -integer [dict keys $strap_rows]]
+if {[llength $strap_rows] < 2} {
+    error "no $trunk_strap_layer VDD straps cross the trunk at x [microns $trunk_x]"
+}
+
+# The strap row nearest to y, or the nearest one wholly below (-1) or above
+# (1) y.
+proc strap_row {y side} {
+    global strap_rows row_height
+    set best {}
+    foreach row $strap_rows {
+        set centre [expr {$row + $row_height / 2}]
+        if {($side < 0 && $row + $row_height > $y) || ($side > 0 && $row <= $y)} {
+            continue
+        }
+        if {$best eq "" || abs($centre - $y) < abs($best + $row_height / 2 - $y)} {
+            set best $row
+        }
+    }
+    if {$best eq ""} {
+        error "no strap row on side $side of y [microns $y]"
+    }
+    return $best
+}
+
 # Every other sink of clk must be a register, because the trees below are
 # built on the taps' nets and would not reach behind a gate.
 set register_clock_pins {}
@@ -70,6 +115,49 @@ foreach iterm [$clock_net getITerms] {
     lappend registers $iterm
 }
 
+# The rows stop short of the tile column, with an end cap each, so a trunk
+# buffer goes as near to x as its row and the fixed cells in it allow. It is
+# placed FIRM, because the legalizer would otherwise move it off its strap
+# row.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && abs([$box xMin] - $trunk_x) < [dbu 20.0]} {
+        dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+proc place_in_row {inst x y} {
+    global block fixed_cells
+    set width [[$inst getMaster] getWidth]
+    set blocked [expr {[dict exists $fixed_cells $y] ? [dict get $fixed_cells $y] : {}}]
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $y} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        for {set left [$box xMin]} {$left + $width <= [$box xMax]} {incr left $site} {
+            set free 1
+            foreach span $blocked {
+                if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free && ($best eq "" || abs($left - $x) < abs([lindex $best 0] - $x))} {
+                set best [list $left [$row getOrient]]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no free place in a row at y [microns $y] for [$inst getName]"
+    }
+    $inst setOrient [lindex $best 1]
+    $inst setLocation [lindex $best 0] $y
+    $inst setPlacementStatus FIRM
+}
+
 set trunk_cells {}
 set trunk_nets {}
 set taps {}
@@ -81,33 +169,54 @@ proc trunk_buffer {master prefix y input} {
     $net setSigType CLOCK
     [lindex [signal_iterms $inst input] 0] connect $input
     [lindex [signal_iterms $inst output] 0] connect $net
-    $inst setLocation [expr {$trunk_x - [$master getWidth] / 2}] [expr {round($y / double([$master getHeight])) * [$master getHeight]}]
-    $inst setPlacementStatus PLACED
+    place_in_row $inst [expr {$trunk_x - [$master getWidth] / 2}] $y
     lappend ::trunk_cells $inst
     return $net
 }
-proc trunk_branch {net y0 pins} {
+proc trunk_branch {net y0 pins {from {}}} {
     global trunk_master tap_master
+    # The leaf takes the strap row nearest to its two tile pins, and the tap
+    # the nearest one on the other side of their midpoint.
     if {[llength $pins] <= 2} {
-        set leaf [trunk_buffer $trunk_master clock_trunk $y0 $net]
+        set leaf_row [strap_row $y0 0]
+        set leaf [trunk_buffer $trunk_master clock_trunk $leaf_row $net]
         lappend ::trunk_nets $leaf
         foreach pin $pins {
             [lindex $pin 1] disconnect
             [lindex $pin 1] connect $leaf
         }
-        lappend ::taps [list $y0 [trunk_buffer $tap_master clock_tap $y0 $leaf]]
+        set tap_row [strap_row $y0 [expr {$leaf_row > $y0 ? -1 : 1}]]
+        lappend ::taps [list $y0 [trunk_buffer $tap_master clock_tap $tap_row $leaf]]
         return
     }
+
+    # The two arms' first buffers take the two strap rows nearest to the
+    # branch point on the side that the feeding net comes from, each the one
+    # nearer to its own arm. The feeding net, 200 um at the first branches
+    # and the slowest of the trunk, then gets no longer. At the root the clk
+    # port feeds from the side, and the pair straddles it.
     set half [expr {[llength $pins] / 2}]
-    foreach group [list [lrange $pins 0 $half-1] [lrange $pins $half end]] {
+    set groups [list [lrange $pins 0 $half-1] [lrange $pins $half end]]
+    if {$from eq ""} {
+        set rows [list [strap_row $y0 -1] [strap_row $y0 1]]
+    } else {
+        set side [expr {$from < $y0 ? -1 : 1}]
+        set near [strap_row [expr {$y0 + $side * $::row_height / 2}] $side]
+        set far [strap_row [expr {$near + ($side > 0 ? $::row_height : 0)}] $side]
+        set rows [expr {$side < 0 ? [list $far $near] : [list $near $far]}]
+    }
+    foreach group $groups first_row $rows {
         set y [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
         set steps [expr {int(ceil(abs($y - $y0) / double([dbu $::clock_trunk_segment])))}]
         set arm $net
+        set at $y0
         for {set step 0} {$step < $steps} {incr step} {
-            set arm [trunk_buffer $trunk_master clock_trunk [expr {$y0 + ($y - $y0) * $step / $steps}] $arm]
+            set row [expr {$step == 0 ? $first_row : [strap_row [expr {$y0 + ($y - $y0) * $step / $steps}] 0]}]
+            set arm [trunk_buffer $trunk_master clock_trunk $row $arm]
             lappend ::trunk_nets $arm
+            set at $row
         }
-        trunk_branch $arm $y $group
+        trunk_branch $arm $y $group $at
     }
 }
 trunk_branch $clock_net $port_y $tile_pins
@@ -160,9 +269,11 @@ report_cts -out_file $reports_dir/4_1_clock_tree.cts.rpt
 # The trunk keeps a free track beside it on M6 and M7 and may run only a
 # little longer than its pins' span, so that the router takes it first and
 # straight. With neither, its neighbours in the channel made up half of its
-# capacitance and detours doubled some of its nets.
+# capacitance and detours doubled some of its nets. The clk port's own net
+# takes the same rule, because the spread root pair made it fork, and left
+# to itself the router ran the fork on M4 and M5.
 create_ndr -name clock_trunk -spacing [list [join $clock_trunk_layers :] *$clock_trunk_spacing]
-foreach net $trunk_nets {
+foreach net [concat [list $clock_net] $trunk_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
     if {[info commands limit_net_length] ne ""} {
         set box [$net getTermBBox]

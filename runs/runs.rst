@@ -200,3 +200,14 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 2,534.9 and 5,698.9 (cells)
+   * - P8
+     - both
+     - scan ports at 4.5 ns, trunk pairs spread onto strap rows, four inputs
+       per buffer; sign-off timing (both levels) and ir (plane) PASS, tile
+       pins 204.3 ps against 200
+     - +58.4 plane (baseline +71.3), flat +50.5
+     - 0
+     - +10.8 at FF, flat +4.4
+     - 0
+     - 0 (router)
+     - not read

@@ -46,12 +46,12 @@ output_ns = [0.0, 0.2]
 [[timing.port]]
 name = ["scan_en", "scan_in"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["rx_valid", "rx_soc", "rx_dest", "rx_data"]

@@ -44,9 +44,14 @@ modes = ["shift"]
 input_ns = [0.06, 0.6]
 
 [[timing.port]]
-name = ["scan_en", "scan_in"]
+name = ["scan_in"]
 modes = ["shift"]
-input_ns = [0.06, 2.0]
+input_ns = [0.04, 5.2]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.06, 6.5]
 
 [[timing.port]]
 name = ["xp_credit", "scan_out"]
@@ -61,7 +66,7 @@ output_ns = [0.0, 0.55]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = ["out_valid", "out_soc", "out_data"]

@@ -583,7 +583,7 @@ run V1, at 2).
      - 46.170 x 96.000 um, 2.08:1, 4 um
      - 29.052 x 90.500 um, 3.12:1, 9.5 um
    * - 150 um pitch: nearest outline, aspect, channel
-     - 32.130 x 140.500 um, 4.37:1, 9.5 um
+     - 32.022 x 140.500 um, 4.39:1, 9.5 um
      - 19.332 x 140.500 um, 7.27:1, 9.5 um
 
 The target is a tall rectangle of about 3:1, which we take as 2.7:1 to
@@ -785,7 +785,13 @@ at SS and is held by flat timing across the hierarchy (see Clock tree
 budgets).
 
 All minimum output delays are 0. The scan ports use 600 ps (input) and 550 ps
-(output) in ``func`` mode and 2 ns each way at the 10 ns shift period.
+(output) in ``func`` mode. In ``shift`` mode, at the 10 ns shift period, the
+plane's scan ports take the interface specification's 4.5 ns each way on
+their own clocks (chain 32 on ``pclk``, the others and ``scan_en`` on
+``clk``). The tile's share adds the top's wiring: 5.2 ns on ``scan_in`` and
+``scan_out`` (the hop to tile 7 is 582 ps) and 6.5 ns on ``scan_en`` (its
+buffer tree takes 1.61 ns), with a 40 ps minimum on ``scan_in`` for the
+52 ps hop into tile 0 at FF (run P8).
 
 Clock tree budgets
 ------------------
@@ -919,9 +925,12 @@ The SRAM band carries eight VSS M8 straps per bump pitch, every M8 strap is
 over each SRAM reach every M8 strap that crosses it, and a second set of M5
 straps serves the SRAM clock buffers and row ends east of each SRAM. Clock
 buffers and clock gates are padded by 8 sites each side as the tree is
-legalized, at both levels. The trunk's BUFx24 pairs at the branch points
-remain the plane's worst VDD point (0.87% in the sign-off of run R4), and
-the SRAMs its worst VSS point (1.26%).
+legalized, at both levels. The trunk's buffers stand one to a row under a
+VDD M6 strap, the two of each branch point at least one strap pitch
+(5.4 um) apart, which took the trunk's worst drop from 6.35 to 4.84 mV in
+the sign-off (run P8). The plane's worst VDD point then moves to the spine's
+repair buffers in the channel, in the 29 um between VDD M8 straps, and the
+SRAMs stay its worst VSS point; the release record gives the figures.
 
 Scan
 ----

@@ -200,6 +200,26 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 2,534.9 and 5,698.9 (cells)
+   * - T7
+     - tile
+     - four inputs per buffer, whole flow and whole sign-off (25 of 28:
+       record, and coverage and mutants on a bench written for 2), the gate
+       for taking 4
+     - +125.2 (write select +245.9)
+     - 0
+     - +7.3
+     - 0
+     - 0 judged
+     - 1,454.9 (cells), die 2,629.3
+   * - M2
+     - both
+     - bench, sign-off function groups and models at four inputs per buffer
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - P8
      - both
      - scan ports at 4.5 ns, trunk pairs spread onto strap rows, four inputs
@@ -211,3 +231,13 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 (router)
      - not read
+   * - V1
+     - both
+     - ``make INPUTS_PER_BUFFER=2`` through placement with equivalence and
+       the early checks: release 1.0's tile netlist and placement again
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

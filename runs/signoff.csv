@@ -14,15 +14,16 @@ xbar_plane,synth_cells,22165
 xbar_plane,timed_endpoints,32148
 xbar_plane,wire_length_um,1.17157e+06
 xbar_tile,bench_output_cells_per_kcycle,125
-xbar_tile,cell_area_um2,2534.88
-xbar_tile,core_area_um2,4123.3
-xbar_tile,die_area_um2,4432.32
+xbar_tile,bench_random_output_cells_per_kcycle,114.3
+xbar_tile,cell_area_um2,1449.32
+xbar_tile,core_area_um2,2374.29
+xbar_tile,die_area_um2,2629.21
 xbar_tile,excepted_endpoints,0
 xbar_tile,exceptions,2
-xbar_tile,hold_slack_ns,0.007085
+xbar_tile,hold_slack_ns,0.007152
 xbar_tile,period_ns,1
-xbar_tile,power_mw,4.2312
-xbar_tile,setup_slack_ns,0.089742
-xbar_tile,synth_cells,7726
-xbar_tile,timed_endpoints,19412
-xbar_tile,wire_length_um,90541.6
+xbar_tile,power_mw,3.78082
+xbar_tile,setup_slack_ns,0.124578
+xbar_tile,synth_cells,4575
+xbar_tile,timed_endpoints,11044
+xbar_tile,wire_length_um,50511.7

@@ -8,9 +8,16 @@ input ports and eight output ports of 64-bit beats at 1.0 GHz, an APB4 port at
 column, one per output, and the ingress logic with its eight SRAMs runs along
 the west side.
 
-The block is 100 x 800 um in run R4. That is eight tile pitches of 100 um in
+The block is 100 x 800 um in run R5. That is eight tile pitches of 100 um in
 height and two 50 um bump pitches in width, so it lands on the chip's bump
 grid in both directions.
+
+These notes describe release 2.0, whose tiles share each buffer among four
+inputs (``INPUTS_PER_BUFFER`` = 4). Release 1.0's configuration, with two
+inputs per buffer, a 46.17 x 96 um tile and a 4-bit ``xp_credit``, is built
+by ``make INPUTS_PER_BUFFER=2`` and was handed off as release 1.0. The plane
+has the same outline and ports in both configurations, but the pin
+positions, the timing and the scan chains differ.
 
 These notes cover what the chip needs to place and connect the block. The
 ports, registers and reset behaviour are specified in the interface
@@ -20,13 +27,13 @@ specification.
 Outline and pins
 ----------------
 
-The abstract of run R4 has its origin at the lower left corner of the block
+The abstract of run R5 has its origin at the lower left corner of the block
 and blocks M1 to M9 over the whole outline, so the chip routes nothing across
 the block. Signals use layers up to M7 inside it, and M8 and M9 carry the
 supplies alone. Row *i* below is the band from 100 *i* to 100 *i* + 100 um in
 y, which holds input *i*'s SRAM and ingress logic and tile *i*.
 
-.. list-table:: ``xbar_plane`` signal pins, run R4
+.. list-table:: ``xbar_plane`` signal pins, run R5
    :header-rows: 1
    :widths: 10 8 8 8 8 8 50
 
@@ -39,42 +46,42 @@ y, which holds input *i*'s SRAM and ingress logic and tile *i*.
      - contents
    * - west
      - 562
-     - 332
+     - 357
      -
-     - 230
+     - 205
      -
      - ``rx_*`` and ``rx_credit`` of input *i* within row *i*, ``clk``,
        ``rst_n``
    * - east
      - 528
-     - 400
+     - 422
      -
-     - 128
+     - 106
      -
      - ``tx_*`` of output *o* within row *o*
    * - north
      - 90
      -
-     - 52
+     - 51
      -
-     - 38
+     - 39
      - APB4 with ``pclk`` and ``presetn``, x from 1.2 to 20.0 um
    * - south
      - 67
      -
-     - 42
+     - 37
      -
-     - 25
-     - ``scan_en``, ``scan_in``, ``scan_out``, x from 1.2 to 45.8 um
+     - 30
+     - ``scan_en``, ``scan_in``, ``scan_out``, x from 1.2 to 60.2 um
    * - all
      - 1,247
-     - 732
-     - 94
-     - 358
-     - 63
+     - 779
+     - 88
+     - 311
+     - 69
      -
 
-.. list-table:: Clock, reset and scan enable pins, run R4
+.. list-table:: Clock, reset and scan enable pins, run R5
    :header-rows: 1
    :widths: 18 14 12 56
 
@@ -93,23 +100,25 @@ y, which holds input *i*'s SRAM and ingress logic and tile *i*.
    * - ``pclk``
      - north
      - M7
-     - x 13.1 um
+     - x 12.9 um
    * - ``presetn``
      - north
      - M5
-     - x 19.0 um
+     - x 18.9 um
    * - ``scan_en``
      - south
-     - M5
-     - x 45.8 um
+     - M7
+     - x 60.2 um
 
-The tile (``xbar_tile``) is 46.17 x 96 um in run R4 and is placed eight times
-inside the plane, all R0, at x 47.83 um. Its views are handed off with the
-plane's for timing across the hierarchy. It has 570 signal pins on the west
-edge (327 on M4, 243 on M6), among them ``clk`` on M4 at y 48.0 um and
-``rst_n`` on M6 at y 32.8 um, and 66 on the east edge (36 on M4, 30 on M6).
-Its supply pins are its M6 straps, 18 for each rail, onto which the plane's
-M7 straps land.
+The tile (``xbar_tile``) is 29.052 x 90.5 um (3.12:1) in run R5 and is placed
+eight times inside the plane, all R0, at x 64.948 um. Tile *t* sits in row
+*t* from y 4.8 um upwards at the 100 um pitch, rounded to the cell rows, so
+9.5 um of channel separates neighbouring tiles. Its views are handed off with
+the plane's for timing across the hierarchy. It has 568 signal pins on the
+west edge (332 on M4, 236 on M6), among them the 2-bit ``xp_credit``,
+``clk`` on M4 at y 45.2 um and ``rst_n`` on M4 at y 17.3 um, and 66 on the
+east edge (34 on M4, 32 on M6). Its supply pins are its M6 straps, 17 for
+each rail, onto which the plane's M7 straps land.
 
 Views
 -----
@@ -201,26 +210,32 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
 
 The budgets count from the mean clock arrival at the plane's port registers,
 not from the ``clk`` pin. For the chip's own timing from the pin, the flat
-timing of run R4 across the hierarchy gives:
+timing of run R5 across the hierarchy gives:
 
-* Clock insertion to the port registers is at most 350 ps at SS. In run R4
-  the latest port register, an output register of tile 4, sees 336.6 ps, and
-  the tiles' ``clk`` pins see 184.8 to 189.8 ps against their 200 ps share.
+* Clock insertion to the port registers is at most 350 ps at SS. In run R5
+  the latest port register, an ingress register of input 5, sees 333.8 ps.
   Every ``tx_*`` and ``rx_credit`` output therefore settles within 470 ps of
   the edge at the ``clk`` pin.
-* ``rx_*`` are captured by registers whose clock arrives at most 336.6 ps
+* The tiles' ``clk`` pins see 197.3 to 201.5 ps at SS against their 200 ps
+  share, and tiles 0, 6 and 7 exceed it by up to 1.5 ps. The share is a
+  split inside the block, and the port registers stay within their 350 ps,
+  so nothing changes for the chip.
+* ``rx_*`` are captured by registers whose clock arrives at most 333.8 ps
   after the edge at the pin at SS. At FF no register's clock arrives later
-  than 246.4 ps. A chip that times the inputs from the pin must hold them
+  than 251.7 ps. A chip that times the inputs from the pin must hold them
   past that arrival plus the 8 ps hold uncertainty.
 * The Liberty views carry the actual figures per corner.
 
 In ``shift`` mode the constraints time the scan ports at the 4.5 ns of the
 interface specification each way, ``scan_in[32]`` and ``scan_out[32]`` on
-``pclk`` and the others on ``clk``. In run P8 the ``clk`` chains keep at
-least 4.80 ns of setup slack at SS and chain 32 at least 4.37 ns, and the
-least hold slack at a scan port is 21.9 ps, at FF. Inside the block the
-tile's own constraints take its scan ports after the top's wiring from the
-south pins, at 5.2 ns each way and 6.5 ns on ``scan_en``.
+``pclk`` and the others on ``clk``. In run R5 the ``clk`` chains keep at
+least 4.78 ns of setup slack at SS into the block (``scan_in[20]``) and
+4.94 ns out of it, and no hold check in ``shift`` mode, the scan ports'
+included, has less than 12.9 ps at FF. Chain 32 is not among the worst
+paths of the flat reports, and in run P8 it kept at least 4.37 ns of setup
+slack at SS. Inside the block the tile's own constraints take its scan
+ports after the top's wiring from the south pins, at 5.2 ns each way with a
+40 ps minimum on ``scan_in``, and at 6.5 ns on ``scan_en``.
 
 The spine and crosspoint credit wires stay inside the block and set no
 condition on the chip.
@@ -243,22 +258,22 @@ Clocks and modes
    * - ``pclk``
      - 100 MHz
      - 100 MHz
-     - north edge, x 13.1 um, M7, beside the APB pins
+     - north edge, x 12.9 um, M7, beside the APB pins
 
 ``pclk`` is asynchronous to ``clk``, and the block handles every crossing
 between them itself. The chip needs no relation between the two clocks and
 should declare them asynchronous. The block generates and forwards no clock.
 
 Inside the block, clock skew is held to 100 ps and insertion to 600 ps across
-the hierarchy. In run R4 the skew is at most 53.8 ps and the latest register
-clock arrives at 344.7 ps, both at SS in ``func`` mode. ``scan_en`` must be
-held at 0 in ``func`` mode.
+the hierarchy. In run R5 the skew is at most 42.7 ps and the latest register
+clock, an SRAM's write clock, arrives at 351.0 ps, both at SS in ``func``
+mode. ``scan_en`` must be held at 0 in ``func`` mode.
 
 Resets
 ------
 
 ``rst_n`` (west edge, y 356.3 um, M4) resets the core and ``presetn`` (north
-edge, x 19.0 um, M5) the APB side. Both are active low, may be asserted
+edge, x 18.9 um, M5) the APB side. Both are active low, may be asserted
 asynchronously and are synchronized inside the block. Each must be held low
 for at least 4 ``pclk`` periods (40 ns), with both clocks running, as the
 interface specification, section Clocks and resets, derives. The same section
@@ -280,7 +295,7 @@ Power and bumps
 
 VDD bumps sit on a 50 um grid whose first bump is 12.5 um from the block's
 lower left corner in x and y. VSS bumps sit on the same grid moved by 25 um in
-x and y, so the first is at (37.5, 37.5) um. The pads are 16 um square. Run R4
+x and y, so the first is at (37.5, 37.5) um. The pads are 16 um square. Run R5
 has 32 bumps of each rail in two columns of 16, VDD at x 12.5 and 62.5 um and
 VSS at x 37.5 and 87.5 um. The pattern repeats every 50 um, so the block must
 be placed at a whole number of 50 um steps on the chip's bump grid to line up
@@ -293,7 +308,7 @@ between the columns. M8 straps, 1.9 um wide, cross beneath them at the same
 offsets in y. There is one supply and one ground, and no power domain or
 switch.
 
-.. list-table:: M9 supply pins, run R4
+.. list-table:: M9 supply pins, run R5
    :header-rows: 1
    :widths: 10 10 80
 
@@ -314,7 +329,9 @@ that far on M8.
 
 Every bump over the block carries current. The densest loads are the SRAMs
 (7.6 mW each, an estimate, see SRAM model) along the west side and the
-capture band along the west edge of each tile.
+capture band along the west edge of each tile. The clock trunk's buffers in
+the spine channel each take their own row under a VDD M6 strap, the two of a
+pair at least 5.4 um apart, so no two of them share a supply rail.
 
 IR share
 ~~~~~~~~
@@ -351,9 +368,9 @@ its ``scan_in`` pin through chain *c* of tile *t* and then through a share of
 the top's ``clk`` flops to its ``scan_out`` pin, and chain 32 holds the
 ``pclk`` flops. The chains are stitched by location after placement. The
 lengths and polarities below are those that the scan shift simulation of
-the final netlists of run R4 found.
+the final netlists of run R5 found.
 
-.. list-table:: Scan chains, run R4
+.. list-table:: Scan chains, run R5
    :header-rows: 1
    :widths: 22 16 16 16 30
 
@@ -362,20 +379,30 @@ the final netlists of run R4 found.
      - top flops
      - length
      - ``scan_out`` against ``scan_in``
-   * - tile, 0 to 3
-     - 1,196
+   * - tile, 0
+     - 675
      -
-     - 1,196
+     - 675
+     - inverted
+   * - tile, 1 to 3
+     - 678
+     -
+     - 678
      - true
-   * - plane, 0 to 30
-     - 1,196
-     - 137
-     - 1,333
+   * - plane, 4\ *t* (0 to 28)
+     - 675
+     - 135
+     - 810
+     - true
+   * - plane, 4\ *t* + 1 to 4\ *t* + 3 (1 to 30)
+     - 678
+     - 135
+     - 813
      - inverted
    * - plane, 31
-     - 1,196
-     - 116
-     - 1,312
+     - 678
+     - 114
+     - 792
      - true
    * - plane, 32
      -

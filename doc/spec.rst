@@ -423,17 +423,19 @@ The sustained run of the bench at 4 shows the target, with the loop as built
 and no cycle to spare (design review, item R5). The RTL keeps the parameter,
 and a bench built at 2 keeps release 1.0's configuration under test.
 
-The requirements estimated about 25,000 instances for the tile. The planned
-logic is about 8,700 cells (8,686 in the first synthesis of the tile), and
-4,096 of its flops are beat registers (4 buffers x 2 slots x 8 beats x 64
-bits). We correct the size from the first
-synthesis and do not pad it. No logic is added to reach a count.
+The requirements estimated about 25,000 instances for the tile. At four
+inputs per buffer the tile synthesizes to 4,575 cells and 2,709 flops, 2,048
+of them beat registers (2 buffers x 2 slots x 8 beats x 64 bits); at two it
+was 7,726 cells. The top's own logic synthesizes to 22,582 cells (22,165 at
+two), and the plane to 59,182. We correct the sizes from these syntheses and
+do not pad them. No logic is added to reach a count.
 
 The requirements' sizes count placed instances. After the clock tree and
-repair, the final layouts of run R4 place the following, counted by ``make
-instance-counts`` from each level's final DEF:
+repair, the final layouts place the following, counted by ``make
+instance-counts`` from each level's final DEF (release 2.0 in run R5, with
+release 1.0's run R4 beside it):
 
-.. list-table:: Placed instances, run R4
+.. list-table:: Placed instances, run R5 (R4 in brackets)
    :header-rows: 1
    :widths: 31 23 23 23
 
@@ -442,42 +444,42 @@ instance-counts`` from each level's final DEF:
      - top, own
      - plane, 8 tiles and top
    * - synthesized cells
-     - 7,726
-     - 22,165
-     - 83,973
+     - 4,575 (7,726)
+     - 22,582 (22,165)
+     - 59,182 (83,973)
    * - logic cells placed
-     - 11,692
-     - 50,905
-     - 144,441
+     - 6,871 (11,692)
+     - 51,017 (50,905)
+     - 105,985 (144,441)
    * - of which clock tree
-     - 264
-     - 240
-     - 2,352
+     - 106 (264)
+     - 238 (240)
+     - 1,086 (2,352)
    * - of which hold buffers
-     - 2,459
-     - 8,012
-     - 27,684
+     - 1,293 (2,459)
+     - 7,620 (8,012)
+     - 17,964 (27,684)
    * - of which other repair
-     - 1,278
-     - 20,145
-     - 30,369
+     - 916 (1,278)
+     - 20,502 (20,145)
+     - 27,830 (30,369)
    * - taps
-     - 868
-     - 13,303
-     - 20,247
+     - 818 (868)
+     - 8,320 (13,303)
+     - 14,864 (20,247)
    * - fill (filler and decap)
-     - 55,407
-     - 956,241
-     - 1,399,497
+     - 31,983 (55,407)
+     - 1,230,219 (956,241)
+     - 1,486,083 (1,399,497)
    * - requirements' estimate
      - about 25,000
      - about 17,000
      - about 217,000
 
-The tile places less than half of its estimate. The top places three times
+The tile places about a quarter of its estimate. The top places three times
 its estimate, mostly the repeaters and hold buffers of the spine, which runs
 up to 700 um from an input row to the farthest tile. The whole plane places
-two thirds of its estimate.
+about half of its estimate.
 
 Clocks, modes and resets
 ------------------------

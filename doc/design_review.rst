@@ -184,8 +184,8 @@ Findings
        derate and uncertainty, meets setup at SS; otherwise two stays and the
        outline miss stays listed.
      - Run T7: +250.6 ps after the tree and repair, +245.9 ps routed and
-       extracted at SS, no RTL change; the release run's sign-off of both
-       levels. Bench at 4: ``+test=sustained`` (125.0), ``+test=single``
+       extracted at SS, no RTL change; the sign-off of both levels in run R5
+       (PASS). Bench at 4: ``+test=sustained`` (125.0), ``+test=single``
        (100%), the credit loop measured by the bound checks (7 cycles). The
        review's cycle model against the bench, with scratch copies of the
        RTL at L = 8, 9 and 13: specification, section Sustained workload at
@@ -201,7 +201,8 @@ Findings
        (finding S3).
      - Flat timing across the hierarchy at SS and FF in both modes, with
        insertion to the port registers and the tile pins (``make
-       hierarchy-plane``), in the release run
+       hierarchy-plane``): run R5, port registers at 333.8 ps, tile pins
+       197.3 to 201.5 ps against the 200 ps share (listed open)
    * - Q3
      - At four inputs per buffer the tile's power hardly falls (beat
        registers are clocked only when written, one beat per cycle either
@@ -213,4 +214,4 @@ Findings
      - The tile's virus power and IR are run on the first placed tile at 4,
        before 4 is taken, and the grid reworked if the margin is thin.
      - Run T7 (3.78 mW, 0.253% VDD and 0.285% VSS alone); the own IR maps
-       at both levels and the sign-off's IR in the release run
+       at both levels and the sign-off's IR in run R5

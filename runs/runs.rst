@@ -241,3 +241,23 @@ mode, in ps. Records of each run are beside this table.
      - not run
      - not run
      - not run
+   * - C2
+     - both
+     - ``.ci/run`` from a clean clone of release 2.0 with an emptied
+       environment, exit 0 in 356 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R5
+     - both
+     - ``make signoff`` from an empty build folder of commit 836caea,
+       release 2.0; ``--release`` PASS at both levels
+     - +124.6 tile, +37.0 plane (flat +35.2)
+     - 0
+     - +7.2 and +14.3 at FF (flat +8.2)
+     - 0
+     - 0 judged
+     - 1,449.3 and 5,654.6 (cells)

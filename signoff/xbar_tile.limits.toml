@@ -1,7 +1,7 @@
 # Crosspoint tile: logic only, hardened once and placed eight times.
 kind = "block"
 kit = "asap7"
-cells = 16000                   # twice the 7,726 cells of the first synthesis at two inputs per buffer; the 25,000 of the statement was an estimate
+cells = 9200                    # twice the 4,575 cells of the first synthesis at four inputs per buffer; the 25,000 of the statement was an estimate
 
 [limits]
 ir_drop_pct = 0.8               # 1.0% share of 3% of 0.70 V at 1.25x the power-virus load, judged at the virus load
@@ -28,4 +28,4 @@ uncertainty_ns = [0.008, 0.030]
 
 [[goal]]
 figure = "die_area_um2"
-max = 4432.4                    # outline at RTL freeze: 46.17 x 96 um, 52% starting utilization at a 100 um tile pitch
+max = 2629.3                    # outline at four inputs per buffer: 29.052 x 90.5 um, 52% starting utilization at a 100 um tile pitch with a 9.5 um channel

@@ -72,7 +72,11 @@ set filler_cells {
     FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 }
 set driver_cell BUFx4_ASAP7_75t_L
-set hold_buffer BUFx2_ASAP7_75t_L
+# Hold is padded with the kit's delay cells, which give two to three times a
+# buffer's delay for its area at FF. The layout bars them everywhere else.
+set hold_cells {
+    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+}
 set tie_cells {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
 
 # CONFIGURATION

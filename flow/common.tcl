@@ -69,6 +69,12 @@ proc load_stage_at {name corners} {
     }
 }
 
+proc repair_hold {args} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $::hold_cells
+}
+
 proc save_stage {name args} {
     global build_dir
     write_db $build_dir/$name.odb

@@ -1,10 +1,15 @@
 # STEP OPTIONS OF LAYPNR
 # The tree builder spends skew on timing unless -max_skew bounds it, and aims
-# its leaves at the libraries' slew unless -max_slew names another.
+# its leaves at the libraries' slew unless -max_slew names another. Hold
+# repair also pads ends that meet the margin narrowly unless
+# -hold_missed_only stops it; the flow's margins are derived to stand alone.
 proc tool_options {step} {
     switch -- $step {
         clock_tree_synthesis {
             return [list -max_skew $::clock_skew_target -max_slew $::clock_slew_target]
+        }
+        repair_hold {
+            return [list -hold_missed_only]
         }
         default {
             return {}

@@ -71,8 +71,19 @@ proc load_stage_at {name corners} {
 
 proc repair_hold {args} {
     unset_dont_use $::hold_cells
-    repair_timing -hold {*}$args
+    repair_timing -hold {*}$args {*}[tool_options repair_hold]
     set_dont_use $::hold_cells
+}
+
+# Scan hops between two of the block's own registers read the same in the
+# plane as alone, so they get a margin of their own. The exception that holds
+# them out of the second round lives only in this session.
+proc repair_hold_by_class {margin hop_margin args} {
+    repair_hold -hold_margin $hop_margin {*}$args
+    set hops [get_pins -hierarchical */SI]
+    set_false_path -hold -from [all_registers] -to $hops
+    repair_hold -hold_margin $margin {*}$args
+    unset_path_exceptions -hold -from [all_registers] -to $hops
 }
 
 proc save_stage {name args} {

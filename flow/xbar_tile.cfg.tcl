@@ -91,11 +91,15 @@ set clock_insertion_limit 150       ;# clk pin to the registers at SS
 set clock_skew_limit 30
 
 # TIMING REPAIR
-# Hold inside the plane reads 4 to 6 ps worse than in the tile alone. The
-# routed layout is repaired again on its extracted wires, because routing
-# moves the worst hold ends.
+# Hold inside the plane reads 4 to 6 ps worse than in the tile alone on paths
+# through the tile's pins. A scan hop between two of its flops reads the same
+# in the plane, and sign-off's extraction read it at most 2.4 ps worse than
+# the flow's at FF, so hops get a margin of their own. The routed layout is
+# repaired again on its extracted wires, because routing moves the worst
+# hold ends.
 set repair_corners {slow fast}
 set hold_margin 6
+set scan_hop_hold_margin 2.5
 
 # ROUTING
 set drc_markers_allowed 0

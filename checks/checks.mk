@@ -112,3 +112,34 @@ instance-counts:
 	@python3 -B checks/instance_counts.py --tile-def $(OWN_BUILD)/xbar_tile/6_1_finish.def \
 	    --plane-def $(OWN_BUILD)/xbar_plane/6_1_finish.def --tile-synth $(OWN_BUILD)/xbar_tile/1_synth.v \
 	    --plane-synth $(OWN_BUILD)/xbar_plane/1_synth.v --report $(OWN_BUILD)/reports/instance_counts.rpt
+
+# CELLS AND POWER BY CAUSE
+# Read from the final layouts and the last power-ratio run of BREAKDOWN_BUILD,
+# which may be another build folder, and written to this one. Each part runs
+# two sessions side by side on 4 threads each, one part after the other.
+BREAKDOWN_BUILD ?= $(OWN_BUILD)
+BREAKDOWN_POWER ?= $(BREAKDOWN_BUILD)/power
+BREAKDOWN_WORK := $(OWN_BUILD)/breakdown
+BREAKDOWN_CPUS ?= 0-7
+BREAKDOWN_RUN = taskset -c $(BREAKDOWN_CPUS)
+BREAKDOWN_LAYOUT = $(PNR) -exit -no_init -no_splash -threads 4
+breakdown_counts := $(wildcard $(BREAKDOWN_BUILD)/reports/instance_counts.rpt)
+
+cell_breakdown_args = --tile-settings flow/xbar_tile.cfg.tcl --plane-settings flow/xbar_plane.cfg.tcl \
+    --tile-database $(BREAKDOWN_BUILD)/xbar_tile/6_1_finish.odb --tile-spef $(BREAKDOWN_BUILD)/xbar_tile/6_1_finish.spef \
+    --plane-database $(BREAKDOWN_BUILD)/xbar_plane/6_1_finish.odb --plane-spef $(BREAKDOWN_BUILD)/xbar_plane/6_1_finish.spef \
+    --tile-lef $(BREAKDOWN_BUILD)/xbar_tile/out/xbar_tile.lef --tile-views $(BREAKDOWN_BUILD)/xbar_plane/tile_views \
+    $(if $(breakdown_counts),--instance-counts $(breakdown_counts)) \
+    --layout-tool '$(BREAKDOWN_LAYOUT)' --script checks/cell_breakdown.tcl
+power_breakdown_args = --settings flow/xbar_plane.cfg.tcl --power-dir $(BREAKDOWN_POWER) \
+    --limits signoff/xbar_plane.limits.toml --session '$(POWER_SESSION)' --script checks/power_breakdown.tcl
+
+.PHONY: breakdown
+breakdown:
+	@mkdir -p $(OWN_BUILD)/reports
+	@status=0; \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(BREAKDOWN_RUN) $(OWN_PYTHON) -B checks/cell_breakdown.py $(cell_breakdown_args) \
+	    --work $(BREAKDOWN_WORK)/cells --report $(OWN_BUILD)/reports/cell_breakdown.rpt || status=1; \
+	$(BREAKDOWN_RUN) $(OWN_PYTHON) -B checks/power_breakdown.py $(power_breakdown_args) \
+	    --work $(BREAKDOWN_WORK)/power --report $(OWN_BUILD)/reports/power_breakdown.rpt || status=1; \
+	exit $$status

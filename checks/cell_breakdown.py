@@ -104,7 +104,7 @@ def slack_list(text, scenes, path, number):
 
 
 def read_data(path):
-    data = {"kinds": {}, "worst": {}, "chains": [], "hops": [], "trees": []}
+    data = {"kinds": {}, "worst": {}, "chains": [], "hops": [], "trees": [], "margins": {}}
     ended = False
     with open(path) as file:
         for number, line in enumerate(file, 1):
@@ -116,8 +116,8 @@ def read_data(path):
             try:
                 if tag == "level" and len(words) == 2:
                     data["level"] = words[1]
-                elif tag in ("margin",) and len(words) == 2:
-                    data[tag] = float(words[1])
+                elif tag == "margin" and len(words) == 3 and words[1] in dict(HOLD_CLASSES):
+                    data["margins"][words[1]] = float(words[2])
                 elif tag in ("tiles", "kept", "restructured") and len(words) == 2:
                     data[tag] = int(words[1])
                 elif tag == "scenes" and len(words) > 1:
@@ -150,9 +150,12 @@ def read_data(path):
                 raise CheckError(f"{path}:{number}: cannot read {line!r}")
     if not ended:
         raise CheckError(f"{path}: the data ends early")
-    for name in ("level", "margin", "scenes", "kept", "restructured"):
+    for name in ("level", "scenes", "kept", "restructured"):
         if name not in data:
             raise CheckError(f"{path}: no {name}")
+    for name, label in HOLD_CLASSES:
+        if name not in data["margins"]:
+            raise CheckError(f"{path}: no hold margin for {label}")
     for kind, _ in KINDS:
         if kind not in data["kinds"]:
             raise CheckError(f"{path}: no count of {kind} cells")
@@ -265,7 +268,7 @@ def hold_tables(levels, tiles):
                          for index in range(len(totals[("top", name)]))]
             else:
                 data = levels[level_name]
-                scenes, margin = data["scenes"], data["margin"]
+                scenes, margin = data["scenes"], data["margins"][name]
                 chains = [chain for chain in data["chains"] if hold_class(chain["class"]) == name]
                 entry = [len(chains), sum(chain["buffers"] for chain in chains)]
                 modes = {"both": 0, "func": 0, "shift": 0, "none": 0}
@@ -497,7 +500,9 @@ def main():
             lines.append(f"INFO every kind agrees with {arguments.instance_counts}")
 
         # REPORT
-        margins = f"tile {levels['tile']['margin']:g} ps, top {levels['top']['margin']:g} ps"
+        margins = "; ".join(
+            f"{level} " + ", ".join(f"{label} {levels[level]['margins'][name]:g} ps" for name, label in HOLD_CLASSES)
+            for level in ("tile", "top"))
         offsets = []
         for level in ("tile", "top"):
             offset = estimate_offset(levels[level], HISTOGRAM_SCENE)

@@ -3,7 +3,22 @@ set data_file $::env(DATA)
 set corners $::env(CORNERS)
 set modes {func shift}
 set plane [info exists tile_master]
-set margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
+# HOLD MARGINS
+# The flow's margin on the routed layout for each class of chain: one for
+# the whole level, or one for each class where the settings give them.
+set margins [dict create]
+foreach class {scan spine sram port other} {
+    if {[info exists routed_hold_margins]} {
+        set key [dict get {scan scan_hop spine spine_pin sram sram_pin port rx_port other other} $class]
+        dict set margins $class [dict get $routed_hold_margins $key]
+    } elseif {[info exists routed_hold_margin]} {
+        dict set margins $class $routed_hold_margin
+    } elseif {$class eq "scan" && [info exists scan_hop_hold_margin]} {
+        dict set margins $class $scan_hop_hold_margin
+    } else {
+        dict set margins $class $hold_margin
+    }
+}
 set started [clock seconds]
 proc elapsed {step} {
     puts [format "%-24s %5d s" $step [expr {[clock seconds] - $::started}]]
@@ -623,7 +638,9 @@ proc slack_text {pass scene term} {
 
 set stream [open $data_file w]
 puts $stream "level [expr {$plane ? "top" : "tile"}]"
-puts $stream "margin $margin"
+dict for {class value} $margins {
+    puts $stream "margin $class $value"
+}
 if {$plane} {
     set tiles 0
     foreach inst [$block getInsts] {

@@ -78,7 +78,7 @@ proc repair_hold {args} {
 # Scan hops between two of the block's own registers read the same in the
 # plane as alone, so they get a margin of their own. The exception that holds
 # them out of the second round lives only in this session.
-proc repair_hold_by_class {margin hop_margin args} {
+proc repair_hold_with_hop_margin {margin hop_margin args} {
     repair_hold -hold_margin $hop_margin {*}$args
     set hops [get_pins -hierarchical */SI]
     set_false_path -hold -from [all_registers] -to $hops

@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_by_class $hold_margin $scan_hop_hold_margin
+repair_hold_with_hop_margin $hold_margin $scan_hop_hold_margin
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -verbose -congestion_report_file $reports_dir/5_1_global_route.congestion.rpt
 check_placement -verbose

@@ -190,18 +190,21 @@ proc trunk_branch {net y0 pins {from {}}} {
         return
     }
 
-    # The two arms' first buffers take the two strap rows nearest to the
-    # branch point on the side that the feeding net comes from, each the one
-    # nearer to its own arm. The feeding net, 200 um at the first branches
-    # and the slowest of the trunk, then gets no longer. At the root the clk
-    # port feeds from the side, and the pair straddles it.
+    # The two arms' first buffers take two neighbouring strap rows on the
+    # side that the feeding net comes from, each the one nearer to its own
+    # arm. At the root the clk port feeds from the side, and the pair
+    # straddles it. Below the root the pair stands clock_trunk_branch_lead
+    # short of the branch point. The feeding net, 200 um and the slowest of
+    # the trunk, loses more delay there than the outer arm gains, so every
+    # tile of the half is earlier, the inner pair most.
     set half [expr {[llength $pins] / 2}]
     set groups [list [lrange $pins 0 $half-1] [lrange $pins $half end]]
     if {$from eq ""} {
         set rows [list [strap_row $y0 -1] [strap_row $y0 1]]
     } else {
         set side [expr {$from < $y0 ? -1 : 1}]
-        set near [strap_row [expr {$y0 + $side * $::row_height / 2}] $side]
+        set lead [expr {$y0 + $side * ([dbu $::clock_trunk_branch_lead] + $::row_height / 2)}]
+        set near [strap_row $lead $side]
         set far [strap_row [expr {$near + ($side > 0 ? $::row_height : 0)}] $side]
         set rows [expr {$side < 0 ? [list $far $near] : [list $near $far]}]
     }
@@ -266,10 +269,11 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
 report_cts -out_file $reports_dir/4_1_clock_tree.cts.rpt
 
 # TRUNK ROUTES
-# The trunk keeps a free track beside it on M6 and M7 and may run only a
+# The trunk keeps free tracks beside it on M6 and M7 and may run only a
 # little longer than its pins' span, so that the router takes it first and
 # straight. With neither, its neighbours in the channel made up half of its
-# capacitance and detours doubled some of its nets. The clk port's own net
+# capacitance and detours doubled some of its nets. At three times the
+# spacing they still made up a third of the 200 um nets'. The clk port's own net
 # takes the same rule, because the spread root pair made it fork, and left
 # to itself the router ran the fork on M4 and M5.
 create_ndr -name clock_trunk -spacing [list [join $clock_trunk_layers :] *$clock_trunk_spacing]
@@ -355,11 +359,12 @@ report_insertion 4_1_clock_tree
 report_clock_latency -clock [all_clocks] > $reports_dir/4_1_clock_tree.latency.rpt
 
 # REPAIR
-# Setup first, then hold at both corners. Hold buffers for the spine land at
-# the top's taps, in front of the tile pins, since the tiles are macros here.
+# Setup first, then hold at both corners, one class of path at a time. Hold
+# buffers for the spine land at the top's taps, in front of the tile pins,
+# since the tiles are macros here.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+repair_hold_by_class $hold_margins -max_buffer_percent $hold_buffer_limit
 restore_port_buffers
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

@@ -39,10 +39,16 @@ proc read_plane_constraints {} {
     set_max_delay $spine_budget -to [get_pins -of_objects $tiles -filter "name =~ sp_*"]
 }
 
+# The repairs keep to the limits from placement on. With crosstalk cures in
+# the timed placement, the spine and the counters' read-back nets to the
+# register block took some 9,000 buffers that no limit or slack asked for.
 proc load_plane_stage {name} {
     global build_dir
     read_plane_libs
     read_db $build_dir/$name.odb
+    if {[info commands limit_repairs_to_limits] ne ""} {
+        limit_repairs_to_limits
+    }
     read_plane_constraints
 }
 
@@ -198,4 +204,56 @@ proc restore_port_buffers {} {
     }
     puts "port buffers restored: $added"
     return $added
+}
+
+# HOLD BY CLASS
+# Hold is repaired one class of path at a time, each with the margin that its
+# own difference to sign-off asks for. The endpoints of the other classes are
+# set false for hold during a pass, and given back after it. The rx ports'
+# class is that of the ingress registers that they feed, and other takes every
+# endpoint that no class names.
+proc hold_class_endpoints {} {
+    global tile_master sram_master
+    set macro_inputs [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master || ref_name == $sram_master" *] \
+                                    -filter "direction == input"] {
+        expr {[get_property $pin is_clock] ? [continue] : $pin}}]
+    set endpoints {}
+    foreach object [concat [all_registers -data_pins] [all_outputs] $macro_inputs] {
+        dict set endpoints [get_full_name $object] [list other $object]
+    }
+    set scan_inputs [lmap pin [all_registers -data_pins] {
+        expr {[get_property $pin lib_pin_name] eq "SI" ? $pin : [continue]}}]
+    set classes [list \
+        rx_port [get_fanout -from [get_ports {rx_valid* rx_soc* rx_dest* rx_data*}] -endpoints_only] \
+        sram_pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *]] \
+        spine_pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master" *] -filter "name =~ sp_*"] \
+        scan_hop $scan_inputs]
+    foreach {class objects} $classes {
+        foreach object $objects {
+            set name [get_full_name $object]
+            if {[dict exists $endpoints $name]} {
+                dict set endpoints $name [list $class $object]
+            }
+        }
+    }
+    return $endpoints
+}
+
+proc repair_hold_by_class {margins args} {
+    set endpoints [hold_class_endpoints]
+    foreach {class margin} $margins {
+        set others {}
+        set count 0
+        dict for {name entry} $endpoints {
+            if {[lindex $entry 0] eq $class} {
+                incr count
+            } else {
+                lappend others [lindex $entry 1]
+            }
+        }
+        puts "hold class $class: $count endpoints, margin $margin ps"
+        set_false_path -hold -to $others
+        repair_hold -hold_margin $margin {*}$args
+        unset_path_exceptions -hold -to $others
+    }
 }

@@ -64,7 +64,7 @@ proc route_changed_cells {before label} {
 set before [cell_masters]
 global_route -start_incremental
 repair_timing -setup -setup_margin $tree_setup_margin -skip_buffer_removal -skip_last_gasp
-repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_limit
+repair_hold_by_class $routed_hold_margins -max_buffer_percent $hold_buffer_limit
 restore_port_buffers
 route_changed_cells $before "repair on extracted wires"
 
@@ -72,12 +72,20 @@ route_changed_cells $before "repair on extracted wires"
 # The incremental routes of the repair can detour through the crowded APB
 # corner and leave a driver too weak for its new wire. Slew and capacitance
 # are repaired once more on the extracted routes, and only the touched nets
-# are routed again.
-extract_plane_wires $build_dir/5_3_route_repair.eco.spef
-set before [cell_masters]
-global_route -start_incremental
-repair_design
-route_changed_cells $before "slew repair on the routed wires"
+# are routed again. The ECO's own routes can detour too (a scan hop in the
+# APB corner came out at 382 ps against the 320 ps limit), so it runs again
+# while the extraction after it finds a limit broken, at most three times.
+set slew_rounds 3
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+    extract_plane_wires $build_dir/5_3_route_repair.eco.spef
+    if {$round > 1 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+        break
+    }
+    set before [cell_masters]
+    global_route -start_incremental
+    repair_design
+    route_changed_cells $before "slew repair on the routed wires, round $round"
+}
 check_wiring -verbose
 check_placement -verbose
 

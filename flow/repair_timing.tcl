@@ -10,7 +10,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_tree_laye
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_by_class $hold_margin $scan_hop_hold_margin
+repair_hold_with_hop_margin $hold_margin $scan_hop_hold_margin
 
 # LEGALIZATION
 detailed_placement -max_displacement $max_displacement

@@ -7,7 +7,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_tree_laye
 # HOLD ON EXTRACTED WIRES
 extract_wires $build_dir/5_3_route_repair.routed.spef
 global_route -start_incremental
-repair_hold_by_class $hold_margin $scan_hop_hold_margin
+repair_hold_with_hop_margin $hold_margin $scan_hop_hold_margin
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 check_placement -verbose

@@ -145,8 +145,9 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_tap_buffer BUFx24_ASAP7_75t_SL
 set clock_trunk_offset 2.0          ;# trunk buffers west of the tile clk pins, um
 set clock_trunk_segment 220.0       ;# longest trunk arm without a repeater, um
+set clock_trunk_branch_lead 5.4     ;# branch pairs below the root, towards their feed, um
 set clock_trunk_layers {M6 M7}
-set clock_trunk_spacing 3           ;# times each layer's own
+set clock_trunk_spacing 5           ;# times each layer's own
 set clock_trunk_detour 1.1          ;# longest route against its pins' span
 set clock_trunk_access 10.0         ;# um on top, for the ways into the pins
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -167,8 +168,15 @@ set sram_clock_pins {wclk rclk}
 # slower than extraction does, so nothing is repaired there.
 set repair_corners {slow fast}
 set tree_setup_margin 30            ;# sign-off's extraction read the spine up to 12 ps later
-set hold_margin 15
-set routed_hold_margin 15           ;# sign-off read the SRAM inputs 12 ps worse at FF
+# Hold margins go by class of path, on top of the 8 ps uncertainty. On the
+# extracted routes each class keeps the largest amount by which sign-off read
+# its hold at FF below the flow's, rounded up. The rx ports also keep the
+# 8.3 ps by which flat timing of the plane reads them worse than the plane
+# alone at FF, because there the mean clock arrival that their budget counts
+# from takes in the tiles' registers. After the tree each class also keeps
+# what routing took off its hold for 95% of its endpoints.
+set hold_margins {rx_port 23 sram_pin 17 scan_hop 6 spine_pin 3 other 9}
+set routed_hold_margins {rx_port 12 sram_pin 6 scan_hop 5 spine_pin 3 other 6}
 set hold_buffer_limit 40            ;# percent of the cells
 
 # ROUTING

@@ -798,10 +798,13 @@ buffer tree takes 1.61 ns), with a 40 ps minimum on ``scan_in`` for the
 Clock tree budgets
 ------------------
 
-``clk`` enters the top at mid-height of the west edge. A balanced binary
-trunk of SLVT buffers runs up and down the spine channel, 2 um west of the
-tile pins, and one leaf buffer drives each pair of tiles' ``clk`` pins (west
-edge, mid-height). The trunk routes on M6 and M7 with a spacing rule and a
+``clk`` enters the top at mid-height of the west edge. A binary trunk of
+SLVT buffers runs up and down the spine channel, 2 um west of the tile pins,
+and one leaf buffer drives each pair of tiles' ``clk`` pins (west edge,
+mid-height). Each trunk buffer sits in a row that a VDD M6 strap crosses, and
+the pairs below the root stand one strap pitch towards their feed, which
+keeps the long feeding nets short: the feeding net is the trunk's slowest
+stage, so a micron off it is worth more than arms of equal length. The trunk routes on M6 and M7 with a spacing rule and a
 bound on each net's length, because the routes of a tree-builder trunk
 strayed round the crowded channel and picked up coupling from the spine
 wires. Beside each leaf a tap buffer takes the top registers nearest to it,
@@ -844,6 +847,60 @@ abstract views differ slightly from the flat layout.
 The tile's timing views are written from the routed tile, one corner per run,
 from constraints without ``set_driving_cell``, because a driving cell would be
 counted into every arc of the view.
+
+Hold repair margins
+~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired at both corners after the tree and again on the extracted
+routes, with a margin on top of the 8 ps uncertainty. Each margin is the
+largest amount by which a later analysis read that class of path worse than
+the flow did at FF, measured on release 2.0's layouts (run B1) and rounded
+up, so no class pays for another's. After the tree each class also keeps what
+routing took off its hold for 95% of its ends.
+
+.. list-table:: Hold margins at FF, ps
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - class
+     - measured difference
+     - routed
+     - after the tree
+   * - tile scan hop, flop to flop
+     - sign-off's extraction 2.4 worse; flat timing of the plane the same
+       as the tile alone (within 0.04)
+     - 2.5
+     - 2.5
+   * - tile, other paths
+     - paths through the tile's pins read 4 to 6 worse in the plane
+     - 6
+     - 6
+   * - top ``rx_*`` ports
+     - sign-off 2.2 worse; flat timing 8.3 worse, since the mean arrival
+       that the budget counts from takes in the tiles' registers there
+     - 12
+     - 23
+   * - top SRAM pins
+     - sign-off 5.4 worse
+     - 6
+     - 17
+   * - top scan hops
+     - sign-off 4.4 worse
+     - 5
+     - 6
+   * - top spine pins
+     - sign-off 2.7 worse; the estimate after the tree reads them later
+       than extraction
+     - 3
+     - 3
+   * - top, other paths
+     - sign-off 5.7 worse
+     - 6
+     - 9
+
+Hold is padded with the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
+which give two to three times a buffer's delay for its area at FF and are
+barred everywhere else, and only ends that miss their margin are padded.
 
 Power
 -----
@@ -1149,3 +1206,12 @@ Measured values are kept in the README and the run records.
      - tile about 25,000 and top about 17,000 instances, estimates
      - placed instance counts of the final layouts (``make
        instance-counts``), against the estimates as above
+   * - placed logic cells, release 2.1
+     - plane at most 90,000, counted as above
+     - ``make instance-counts``
+   * - hold buffers, release 2.1
+     - plane at most 9,000
+     - ``make instance-counts``, causes by ``make breakdown``
+   * - sustained standard-cell power, release 2.1
+     - at most 46.0 mW, from the bench runs and windows of release 2.0
+     - power ratio script, groups by ``make breakdown``

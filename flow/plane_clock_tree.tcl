@@ -366,6 +366,22 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_hold_by_class $hold_margins -max_buffer_percent $hold_buffer_limit
 restore_port_buffers
+
+# The repair's strong buffers and inverters gather in front of the tile pins,
+# where they made the plane's worst VDD drop, so they are spread as they are
+# legalized.
+set strong_repeaters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(rebuffer|load_slew|split|wire|max_cap|max_length)\d} [$inst getName]]
+        && [regexp {^(BUF|INV|CKINVDC)x(\d+)} [[$inst getMaster] getName] -> kind drive]
+        && $drive >= $repeater_padding_drive} {
+        lappend strong_repeaters [$inst getName]
+    }
+}
+puts "strong repeaters spread: [llength $strong_repeaters]"
+if {[llength $strong_repeaters]} {
+    set_placement_padding -instances [get_cells $strong_repeaters] -left $repeater_padding -right $repeater_padding
+}
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 

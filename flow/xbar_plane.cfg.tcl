@@ -153,6 +153,8 @@ set clock_trunk_access 10.0         ;# um on top, for the ways into the pins
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_cell_padding 8              ;# sites each side of a clock buffer or gate when the tree is legalized
+set repeater_padding 4              ;# sites each side of a strong repair buffer after the tree
+set repeater_padding_drive 3        ;# drive strength from which a repair buffer counts as strong
 set clock_leaf_fanout 32
 set clock_skew_target 40            ;# the top's share of the hierarchy's 100 ps
 set clock_slew_target 60            ;# at SS, about 45 ps at TT

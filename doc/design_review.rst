@@ -8,7 +8,11 @@ RTL was written. No requirement was eased. A second reading of the plan found
 three more cases (S1 to S3), which were taken into the specification in the
 same way. The plan's change to four inputs per buffer for release 2.0 was read
 the same way against the requirements, the plan and the design documents, and
-gave three findings (Q1 to Q3).
+gave three findings (Q1 to Q3). Release 2.1 changed the layout flow only (hold
+repair, repair limits, the clock trunk's branch positions and the spreading of
+repair buffers) and no unit, pipeline stage, clock, mode, outline, pitch,
+channel or pin side, so it was given no design review; its figures are in run
+R6.
 
 The last column names the testbench run, model, script or layout run that
 covers the finding. Bench runs are the ``+test=`` runs of the top-level
@@ -201,8 +205,9 @@ Findings
        (finding S3).
      - Flat timing across the hierarchy at SS and FF in both modes, with
        insertion to the port registers and the tile pins (``make
-       hierarchy-plane``): run R5, port registers at 333.8 ps, tile pins
-       197.3 to 201.5 ps against the 200 ps share (listed open)
+       hierarchy-plane``): run R6, port registers at 334.4 ps, tile pins
+       188.5 to 197.1 ps against the 200 ps share (in run R5 197.3 to
+       201.5 ps, listed open in release 2.0)
    * - Q3
      - At four inputs per buffer the tile's power hardly falls (beat
        registers are clocked only when written, one beat per cycle either
@@ -214,4 +219,5 @@ Findings
      - The tile's virus power and IR are run on the first placed tile at 4,
        before 4 is taken, and the grid reworked if the margin is thin.
      - Run T7 (3.78 mW, 0.253% VDD and 0.285% VSS alone); the own IR maps
-       at both levels and the sign-off's IR in run R5
+       at both levels and the sign-off's IR in runs R5 and R6 (tile in
+       context 0.264% VDD and 0.297% VSS in run R6)

@@ -8,12 +8,13 @@ input ports and eight output ports of 64-bit beats at 1.0 GHz, an APB4 port at
 column, one per output, and the ingress logic with its eight SRAMs runs along
 the west side.
 
-The block is 100 x 800 um in run R5. That is eight tile pitches of 100 um in
+The block is 100 x 800 um in run R6. That is eight tile pitches of 100 um in
 height and two 50 um bump pitches in width, so it lands on the chip's bump
 grid in both directions.
 
-These notes describe release 2.0, whose tiles share each buffer among four
-inputs (``INPUTS_PER_BUFFER`` = 4). Release 1.0's configuration, with two
+These notes describe release 2.1, whose tiles share each buffer among four
+inputs (``INPUTS_PER_BUFFER`` = 4). Release 2.1 has the ports, pins, outline
+and scan chains of release 2.0 and differs from it in the layout inside. Release 1.0's configuration, with two
 inputs per buffer, a 46.17 x 96 um tile and a 4-bit ``xp_credit``, is built
 by ``make INPUTS_PER_BUFFER=2`` and was handed off as release 1.0. The plane
 has the same outline and ports in both configurations, but the pin
@@ -27,13 +28,13 @@ specification.
 Outline and pins
 ----------------
 
-The abstract of run R5 has its origin at the lower left corner of the block
+The abstract of run R6 has its origin at the lower left corner of the block
 and blocks M1 to M9 over the whole outline, so the chip routes nothing across
 the block. Signals use layers up to M7 inside it, and M8 and M9 carry the
 supplies alone. Row *i* below is the band from 100 *i* to 100 *i* + 100 um in
 y, which holds input *i*'s SRAM and ingress logic and tile *i*.
 
-.. list-table:: ``xbar_plane`` signal pins, run R5
+.. list-table:: ``xbar_plane`` signal pins, run R6
    :header-rows: 1
    :widths: 10 8 8 8 8 8 50
 
@@ -81,7 +82,7 @@ y, which holds input *i*'s SRAM and ingress logic and tile *i*.
      - 69
      -
 
-.. list-table:: Clock, reset and scan enable pins, run R5
+.. list-table:: Clock, reset and scan enable pins, run R6
    :header-rows: 1
    :widths: 18 14 12 56
 
@@ -110,7 +111,7 @@ y, which holds input *i*'s SRAM and ingress logic and tile *i*.
      - M7
      - x 60.2 um
 
-The tile (``xbar_tile``) is 29.052 x 90.5 um (3.12:1) in run R5 and is placed
+The tile (``xbar_tile``) is 29.052 x 90.5 um (3.12:1) in run R6 and is placed
 eight times inside the plane, all R0, at x 64.948 um. Tile *t* sits in row
 *t* from y 4.8 um upwards at the 100 um pitch, rounded to the cell rows, so
 9.5 um of channel separates neighbouring tiles. Its views are handed off with
@@ -210,28 +211,27 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
 
 The budgets count from the mean clock arrival at the plane's port registers,
 not from the ``clk`` pin. For the chip's own timing from the pin, the flat
-timing of run R5 across the hierarchy gives:
+timing of run R6 across the hierarchy gives:
 
-* Clock insertion to the port registers is at most 350 ps at SS. In run R5
-  the latest port register, an ingress register of input 5, sees 333.8 ps.
+* Clock insertion to the port registers is at most 350 ps at SS. In run R6
+  the latest port register, an ingress register of input 2, sees 334.4 ps.
   Every ``tx_*`` and ``rx_credit`` output therefore settles within 470 ps of
   the edge at the ``clk`` pin.
-* The tiles' ``clk`` pins see 197.3 to 201.5 ps at SS against their 200 ps
-  share, and tiles 0, 6 and 7 exceed it by up to 1.5 ps. The share is a
-  split inside the block, and the port registers stay within their 350 ps,
-  so nothing changes for the chip.
-* ``rx_*`` are captured by registers whose clock arrives at most 333.8 ps
+* The tiles' ``clk`` pins see 188.5 to 197.1 ps at SS against their 200 ps
+  share. The share is a split inside the block and sets nothing for the
+  chip.
+* ``rx_*`` are captured by registers whose clock arrives at most 334.4 ps
   after the edge at the pin at SS. At FF no register's clock arrives later
-  than 251.7 ps. A chip that times the inputs from the pin must hold them
+  than 248.1 ps. A chip that times the inputs from the pin must hold them
   past that arrival plus the 8 ps hold uncertainty.
 * The Liberty views carry the actual figures per corner.
 
 In ``shift`` mode the constraints time the scan ports at the 4.5 ns of the
 interface specification each way, ``scan_in[32]`` and ``scan_out[32]`` on
-``pclk`` and the others on ``clk``. In run R5 the ``clk`` chains keep at
-least 4.78 ns of setup slack at SS into the block (``scan_in[20]``) and
-4.94 ns out of it, and no hold check in ``shift`` mode, the scan ports'
-included, has less than 12.9 ps at FF. Chain 32 is not among the worst
+``pclk`` and the others on ``clk``. In run R6 the ``clk`` chains keep at
+least 4.78 ns of setup slack at SS into the block (``scan_in[31]``) and
+4.83 ns out of it (``scan_out[20]``), and no hold check in ``shift`` mode,
+the scan ports' included, has less than 3.1 ps at FF. Chain 32 is not among the worst
 paths of the flat reports, and in run P8 it kept at least 4.37 ns of setup
 slack at SS. Inside the block the tile's own constraints take its scan
 ports after the top's wiring from the south pins, at 5.2 ns each way with a
@@ -265,8 +265,8 @@ between them itself. The chip needs no relation between the two clocks and
 should declare them asynchronous. The block generates and forwards no clock.
 
 Inside the block, clock skew is held to 100 ps and insertion to 600 ps across
-the hierarchy. In run R5 the skew is at most 42.7 ps and the latest register
-clock, an SRAM's write clock, arrives at 351.0 ps, both at SS in ``func``
+the hierarchy. In run R6 the skew is at most 41.1 ps and the latest register
+clock, an SRAM's write clock, arrives at 349.8 ps, both at SS in ``func``
 mode. ``scan_en`` must be held at 0 in ``func`` mode.
 
 Resets
@@ -295,7 +295,7 @@ Power and bumps
 
 VDD bumps sit on a 50 um grid whose first bump is 12.5 um from the block's
 lower left corner in x and y. VSS bumps sit on the same grid moved by 25 um in
-x and y, so the first is at (37.5, 37.5) um. The pads are 16 um square. Run R5
+x and y, so the first is at (37.5, 37.5) um. The pads are 16 um square. Run R6
 has 32 bumps of each rail in two columns of 16, VDD at x 12.5 and 62.5 um and
 VSS at x 37.5 and 87.5 um. The pattern repeats every 50 um, so the block must
 be placed at a whole number of 50 um steps on the chip's bump grid to line up
@@ -308,7 +308,7 @@ between the columns. M8 straps, 1.9 um wide, cross beneath them at the same
 offsets in y. There is one supply and one ground, and no power domain or
 switch.
 
-.. list-table:: M9 supply pins, run R5
+.. list-table:: M9 supply pins, run R6
    :header-rows: 1
    :widths: 10 10 80
 
@@ -368,9 +368,9 @@ its ``scan_in`` pin through chain *c* of tile *t* and then through a share of
 the top's ``clk`` flops to its ``scan_out`` pin, and chain 32 holds the
 ``pclk`` flops. The chains are stitched by location after placement. The
 lengths and polarities below are those that the scan shift simulation of
-the final netlists of run R5 found.
+the final netlists of run R6 found.
 
-.. list-table:: Scan chains, run R5
+.. list-table:: Scan chains, run R6
    :header-rows: 1
    :widths: 22 16 16 16 30
 

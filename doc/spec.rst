@@ -432,10 +432,10 @@ do not pad them. No logic is added to reach a count.
 
 The requirements' sizes count placed instances. After the clock tree and
 repair, the final layouts place the following, counted by ``make
-instance-counts`` from each level's final DEF (release 2.0 in run R5, with
-release 1.0's run R4 beside it):
+instance-counts`` from each level's final DEF (release 2.1 in run R6, with
+release 2.0's run R5 beside it):
 
-.. list-table:: Placed instances, run R5 (R4 in brackets)
+.. list-table:: Placed instances, run R6 (R5 in brackets)
    :header-rows: 1
    :widths: 31 23 23 23
 
@@ -444,42 +444,43 @@ release 1.0's run R4 beside it):
      - top, own
      - plane, 8 tiles and top
    * - synthesized cells
-     - 4,575 (7,726)
-     - 22,582 (22,165)
-     - 59,182 (83,973)
+     - 4,575 (4,575)
+     - 22,582 (22,582)
+     - 59,182 (59,182)
    * - logic cells placed
-     - 6,871 (11,692)
-     - 51,017 (50,905)
-     - 105,985 (144,441)
+     - 6,009 (6,871)
+     - 36,410 (51,017)
+     - 84,482 (105,985)
    * - of which clock tree
-     - 106 (264)
-     - 238 (240)
-     - 1,086 (2,352)
+     - 106 (106)
+     - 222 (238)
+     - 1,070 (1,086)
    * - of which hold buffers
-     - 1,293 (2,459)
-     - 7,620 (8,012)
-     - 17,964 (27,684)
+     - 431 (1,293)
+     - 2,116 (7,620)
+     - 5,564 (17,964)
    * - of which other repair
-     - 916 (1,278)
-     - 20,502 (20,145)
-     - 27,830 (30,369)
+     - 916 (916)
+     - 11,516 (20,502)
+     - 18,844 (27,830)
    * - taps
-     - 818 (868)
-     - 8,320 (13,303)
-     - 14,864 (20,247)
+     - 818 (818)
+     - 8,320 (8,320)
+     - 14,864 (14,864)
    * - fill (filler and decap)
-     - 31,983 (55,407)
-     - 1,230,219 (956,241)
-     - 1,486,083 (1,399,497)
+     - 34,244 (31,983)
+     - 1,263,969 (1,230,219)
+     - 1,537,921 (1,486,083)
    * - requirements' estimate
      - about 25,000
      - about 17,000
      - about 217,000
 
-The tile places about a quarter of its estimate. The top places three times
-its estimate, mostly the repeaters and hold buffers of the spine, which runs
-up to 700 um from an input row to the farthest tile. The whole plane places
-about half of its estimate.
+The tile places about a quarter of its estimate. The top places about twice
+its estimate, mostly the repeaters of the spine, which runs up to 700 um
+from an input row to the farthest tile, and of the counters' read-back
+nets. The whole plane places about two fifths of its estimate. Run R6
+gives the cells of each level by cause (``make breakdown``).
 
 Clocks, modes and resets
 ------------------------

@@ -261,3 +261,54 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 1,449.3 and 5,654.6 (cells)
+   * - B1
+     - both
+     - cells by cause and power by group of R5's layouts (``make
+       breakdown``), with the planned fixes
+     - as R5
+     - as R5
+     - as R5
+     - not run
+     - not run
+     - not run
+   * - P9
+     - both
+     - hold margins by class, delay cells, repairs to the limits, trunk
+       lead; whole sign-off of the tile and of the plane's run I3, PASS
+     - +122.5 tile, +23.7 plane (flat +30.4)
+     - 0
+     - +1.9 and +4.2 at FF (flat +2.6)
+     - 0
+     - 0 judged
+     - 1,380.1 and 4,576.7 (cells)
+   * - V2
+     - both
+     - ``make INPUTS_PER_BUFFER=2`` through placement with equivalence and
+       the early checks on release 2.1's flow
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - C3
+     - both
+     - ``.ci/run`` from a clean clone of commit 80174e2 with an emptied
+       environment, exit 0 in 232 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R6
+     - both
+     - ``make signoff`` from an empty build folder of commit 80174e2,
+       release 2.1; ``--release`` PASS at both levels; drc with four more
+       seeds, PASS
+     - +122.5 tile, +22.6 plane (flat +31.7)
+     - 0
+     - +1.9 and +5.6 at FF (flat +2.6)
+     - 0
+     - 0 judged
+     - 1,380.1 and 4,577 (cells)

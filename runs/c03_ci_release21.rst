@@ -20,3 +20,7 @@ The breakdown (``make breakdown``) is in neither CI nor ``make signoff``,
 because it reads routed layouts and a power-ratio run and judges nothing; it
 ran by hand on run R6's build (343 s) and was seen to fail on a missing
 activity file (run B1).
+
+The same command, in the same emptied environment, ran again from a fresh
+clone of commit 2d045f7 (80174e2 with release 2.1's records and documents
+added) on an otherwise idle machine and ended with exit status 0 after 285 s.

@@ -92,7 +92,8 @@ Closed:
   (runs T7, M2, P8).
 - Release 1.0's configuration builds from this checkout with
   `make INPUTS_PER_BUFFER=2` and passes its early sign-off (run V2).
-- CI passes from a clean clone with an empty HOME in 232 s (run C3).
+- CI passes from a clean clone with an empty HOME in 232 s on the release
+  commit and 285 s on its records (run C3).
 
 Open:
 
@@ -160,7 +161,7 @@ named, with their versions, in [tools/README.rst](tools/README.rst).
 | `make excerpt EXCERPT_LOG=... EXCERPT_TITLE=...` | the check lines of a sign-off log for a run record, with paths relative to the project |
 
 `build/` may be a link to a cache folder. Stages are redone when the content
-of their inputs changes. CI takes about 4 minutes from a clean clone
+of their inputs changes. CI takes 4 to 5 minutes from a clean clone
 (run C3).
 
 ## Documents

@@ -43,7 +43,13 @@ close $file
 regsub -all -line "^\\s*$scan_out_port,\\s*\n" $text "" text
 regsub -all -line "^\\s*output \\\[\[0-9\]+:0\\\] $scan_out_port;\\s*\n" $text "" text
 regsub -all -line "^\\s*assign $scan_out_port\\\[\[0-9\]+\\\] = \\S+;\\s*\n" $text "" text
-if {[string first $scan_out_port $text] >= 0} {
+# A routed netlist drives the scan outputs from the chains' last nets, which
+# stay as wires of their own.
+if {[regexp "(^|\[^.\\w\])$scan_out_port\\\[" $text]} {
+    regsub -all "(^|\[^.\\w\])$scan_out_port\\\[" $text "\\1${scan_out_port}_chain\[" text
+    regsub -line "^(\\s*input\\s+(?:\\S+\\s+)?$scan_enable_port;)" $text "\\1\n  wire \[1023:0\] ${scan_out_port}_chain;" text
+}
+if {[regexp "(^|\[^.\\w\])$scan_out_port\\M" $text]} {
     error "$scan_out_port is still in the netlist copy"
 }
 set file [open in/net.v w]
@@ -63,7 +69,12 @@ puts $job "liberty_files: \[[join [lmap lib $liberty_files {string cat ' $lib '}
 puts $job "mode: replace"
 puts $job "golden_x: free"
 puts $job "coarse_cells: true"
-puts $job "clock: \['clk'\]"
+if {[info exists equiv_clocks] && [llength $equiv_clocks] > 1} {
+    puts $job "clock: \[[join [lmap clock $equiv_clocks {string cat ' $clock '}] {, }]\]"
+    puts $job "control_rule: off"
+} else {
+    puts $job "clock: \['clk'\]"
+}
 puts $job "constants: {$scan_enable_port: 0}"
 puts $job "ignored_cells: \['$tap_cell'\]"
 puts $job "hints: \['in/stages'\]"

@@ -41,3 +41,8 @@ SIM_THREADS ?= --threads 4 --build-threads 4
 SIM_ACTIVITY      = --activity
 SIM_ACTIVITY_FROM = --activity-from
 SIM_STOP_AT       = -timeout
+
+# ECO
+# The change set of the release 2.2 ECO comes from an equivalence comparison.
+ECO_CHANGE_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tclsh tools/eco_change_set.tcl
+ECO_HOOKS = tools/eco_hooks.tcl

@@ -12,7 +12,7 @@ gave three findings (Q1 to Q3). Release 2.1 changed the layout flow only (hold
 repair, repair limits, the clock trunk's branch positions and the spreading of
 repair buffers) and no unit, pipeline stage, clock, mode, outline, pitch,
 channel or pin side, so it was given no design review; its figures are in run
-R6.
+R6. Release 2.2 has a section of its own below.
 
 The last column names the testbench run, model, script or layout run that
 covers the finding. Bench runs are the ``+test=`` runs of the top-level
@@ -221,3 +221,109 @@ Findings
      - Run T7 (3.78 mW, 0.253% VDD and 0.285% VSS alone); the own IR maps
        at both levels and the sign-off's IR in runs R5 and R6 (tile in
        context 0.264% VDD and 0.297% VSS in run R6)
+
+Release 2.2
+-----------
+
+Release 2.2 adds output disables and a new ``ID`` value to the signed-off
+release 2.1, as a functional ECO on its routed plane. The change alters the
+function at the ports, so the plan's change had one design review, before the
+patch was written. It was read against the requirements and the whole plan in
+the same way, and gave five findings (E1 to E5). The plan was changed for each
+of them, and no requirement was eased.
+
+In the last column, bench cases and checks are those of the patched bench,
+and sign-off checks those of the level ``xbar_plane_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The reserved bits [15:8] of ``INPUT_ENABLE`` read 0 in release 2.1, so
+       release 2.1's software writes 0x0000_00FF with every strobe high. As
+       an enable field with reset 0xFF, the new bits would take every output
+       out of service at that write. Every SOC would then be dropped with its
+       credit returned and no sticky error, and the plane would deliver
+       nothing while looking healthy.
+     - High
+     - The field is ``OUTPUT_DISABLE``, reset 0x00, where a 1 takes an output
+       out of service. Zeros written to the old reserved bits keep release
+       2.1's behaviour.
+     - The bench's legacy word write case (a release 2.1 word write with
+       zeros in [15:8] in mid-traffic leaves delivery and counts unchanged),
+       and ``+test=sustained`` and ``+test=virus`` of the patched bench (the
+       bench check of ``xbar_plane_eco``)
+   * - E2
+     - The plan's example use, replacing the linecard behind an output, leaves
+       its input without credits. Port 3's card drives input 3 and receives
+       output 3. Input 3 is idle and the card holds 8 credits. Software
+       disables output 3 and input 3, the card is pulled with its 8 credits,
+       the new card starts with none, and both are enabled again. A credit is
+       paid only when a slot returns, so input 3 never gets one, and only
+       ``rst_n``, which stops every port, recovers it.
+     - High
+     - The use is narrowed to an egress link that is out of service while its
+       input side still carries traffic. A credit restart per input would
+       change the link protocol that the protocol model covers, so it is left
+       out of this change. Replacing a linecard still needs a core reset, as
+       in release 2.1.
+     - The interface specification, section Link credits, which states the
+       limit. The bench's disable/re-enable case (an output disabled and
+       enabled again in mid-traffic while its input still sends), with the
+       credit sum (credits held, owed and in occupied slots equal 8) checked
+       once idle
+   * - E3
+     - A drop for an output out of service can owe a credit that has no slot
+       behind it. Input 5 holds eight cells, no slot is free and it owes no
+       credit. A faulty link sends an SOC for a disabled output. In release
+       2.1 that is an overrun with its sticky error and no credit. Under the
+       first plan it was a silent drop that owed a credit, and with
+       ``rx_soc`` stuck high the owed count rose by one a cycle to its stop
+       at 8, after which good cells were dropped as overruns.
+     - Medium
+     - An SOC that finds the free list empty is an overrun whatever the state
+       of its output. Otherwise the dropped cell takes a free slot and returns
+       it in the same cycle, so one credit is owed, and a faulty link can
+       upset the count no more than in release 2.1.
+     - The bench's free-list-empty drop case (overrun, ``OVERRUN`` set, no
+       credit), and the owed-count assertion of the patched checks (0 to 8
+       without the stop, for a linecard that keeps to its credits)
+   * - E4
+     - Copying only the fan-in cones of registers, and clocking new flops from
+       an ungated leaf, misses endpoints and load enables. Synthesis puts the
+       eight new bits of the core copy behind the clock gate of the input
+       enables, so that gate is their only load enable. Clocked from an
+       ungated leaf, they would sample the ``pclk`` data register in every
+       cycle, before the request is synchronized, and an SOC could be dropped
+       by a disable that the core has not yet seen. The SRAM write enable of
+       a dropped cell and any changed output port would also keep release
+       2.1's logic.
+     - Medium
+     - The change set comes from an equivalence comparison of release 2.1's
+       netlist against the patched RTL, so registers, clock-gate enables,
+       SRAM pins and output ports all count. Each new flop takes the clock
+       that the patched netlist gives it, gated where synthesis gates it, and
+       a new clock gate takes ``scan_en`` on its test enable.
+     - Equivalence of the ECO's routed netlist with the patched RTL (the
+       project's own proof, and the sign-off's equiv and rtl checks on
+       ``xbar_plane_eco``), the crossings check on the ECO, and the bench's
+       SOC-in-the-window case (an SOC in each cycle between the disable's
+       write and the core's edge)
+   * - E5
+     - Two drops in one cycle count as one. Input 3 is at beat 4 of a cell for
+       output 1 when an SOC for a disabled output arrives. The partial cell is
+       broken and the new cell dropped at the same edge, so ``DROPPED[3]``
+       must rise by two. In release 2.1 at most one drop happens in a cycle,
+       and the counter adds only one.
+     - Low
+     - ``DROPPED[i]`` can add two in one cycle, and the owed count two, plus
+       one for a read grant in the same cycle.
+     - The bench's receiving-drop case, with the snapshot compared against
+       the model, and the same case with a read grant in that cycle (three
+       credits)

@@ -11,7 +11,9 @@ crosspoint credits to the top (``xbar_plane``), which also holds the link
 credits towards the linecards and an APB4 register block.
 
 This document covers what a testbench sees at the ports of both levels and in
-the registers. The testbench and its reference model need nothing else.
+the registers. The testbench and its reference model need nothing else. It
+describes release 2.2, which adds output disables and a new ``ID`` value to
+release 2.1. Both are marked as from release 2.2 where they appear.
 
 Cells and buses
 ---------------
@@ -336,6 +338,15 @@ From then on the cell will be delivered. Each input is in one of three states:
 idle, receiving (a slot is held) or discarding (no slot). Both cell states
 count beats, and a cell ends after its eighth beat.
 
+From release 2.2 an output can be taken out of service with
+``OUTPUT_DISABLE`` (see Registers). An SOC with destination *d* is for an
+output out of service when bit *d* of the core's copy of ``OUTPUT_DISABLE`` is
+1 and the core's configuration is valid. Such a cell is dropped whole at its
+SOC, and the input discards its beats as for an overrun. None of its beats is
+written to the SRAM and it holds no slot, but its link credit is owed back at
+once (see Link credits). An SOC that finds no free slot is an overrun whatever
+the state of its output.
+
 .. list-table:: Ingress cases for input *i*
    :header-rows: 1
    :widths: 30 40 30
@@ -343,22 +354,40 @@ count beats, and a cell ends after its eighth beat.
    * - case
      - outcome
      - counters and sticky errors
-   * - SOC in idle with a free slot, then 7 beats without SOC
+   * - SOC in idle with a free slot, for an output in service, then 7 beats
+       without SOC
      - cell stored, joins its VOQ after the eighth beat, delivered once
      - ``ACCEPTED[i]`` +1
-   * - SOC in idle with no free slot
+   * - SOC in idle with no free slot, for any output
      - the whole cell is dropped, the input discards the next beats until 8
        beats in all or the next SOC
      - ``DROPPED[i]`` +1, ``OVERRUN[i]`` set
-   * - SOC while receiving, after 1 to 7 beats
+   * - SOC while receiving, after 1 to 7 beats, for an output in service
      - the partial cell is dropped and its slot returned (one link credit
        owed), and the new cell that the SOC starts takes over that same slot
        in the same cycle
      - ``DROPPED[i]`` +1, ``BROKEN[i]`` set, plus the counts of the new cell
    * - SOC while discarding
      - the discarded cell was counted already, the new SOC starts a new cell
-       under the rules above
+       under the rules of this table
      - only those of the new cell
+   * - SOC in idle or while discarding, with a free slot, for an output out
+       of service (from release 2.2)
+     - the whole cell is dropped, the input discards the next beats until 8
+       beats in all or the next SOC, the free list is unchanged and one link
+       credit is owed
+     - ``DROPPED[i]`` +1, no sticky error
+   * - SOC in idle or while discarding, with no free slot, for an output out
+       of service (from release 2.2)
+     - an overrun, as in the second row, and no credit is owed
+     - ``DROPPED[i]`` +1, ``OVERRUN[i]`` set
+   * - SOC while receiving, after 1 to 7 beats, for an output out of service
+       (from release 2.2), with or without a free slot: two drops in one
+       cycle
+     - the partial cell is dropped and its slot returned, and the new cell is
+       dropped whole without taking that slot, so two link credits are owed
+       and there is no overrun
+     - ``DROPPED[i]`` +2, ``BROKEN[i]`` set
    * - beat without SOC while receiving or discarding
      - stored, or discarded, as the next beat of the cell
      - none (``ACCEPTED[i]`` on the eighth stored beat)
@@ -369,10 +398,36 @@ count beats, and a cell ends after its eighth beat.
      - ignored, no state is kept
      - none
 
-``ACCEPTED[i]`` and ``DROPPED[i]`` are 32-bit counters that wrap. The sticky
-errors ``BROKEN[i]``, ``OVERRUN[i]`` and ``STRAY[i]`` stay set until a snapshot
-(see Registers) copies and clears them. A cell that was accepted is never
-dropped later, and a dropped cell never appears at an output.
+``ACCEPTED[i]`` and ``DROPPED[i]`` are 32-bit counters that wrap.
+``DROPPED[i]`` counts cells dropped for any reason (overrun, broken cell or
+output out of service). The sticky errors ``BROKEN[i]``, ``OVERRUN[i]`` and
+``STRAY[i]`` stay set until a snapshot (see Registers) copies and clears
+them. A cell that was accepted is never dropped later, and a dropped cell
+never appears at an output.
+
+Outputs out of service
+~~~~~~~~~~~~~~~~~~~~~~
+
+The disables are meant for an egress link that is out of service while its
+input side still carries traffic. Replacing a linecard still needs a core
+reset (see Link credits).
+
+A change of ``OUTPUT_DISABLE`` takes effect at the ``clk`` edge at which the
+core loads its copy, which is the edge at which it applies the input enables.
+An SOC that the ports sample at that edge or later is judged by the new value,
+and an SOC sampled earlier by the old value. A cell whose SOC came before that
+edge therefore keeps its slot and is delivered, even if its output goes out of
+service before its last beat. At the ports the edge lies between the first
+access cycle of the write and its completion, as the snapshot edge does. A
+testbench that checks only the ports must accept either outcome for an SOC in
+that window, in either direction of the change, and reconcile the cells it
+expected with ``DROPPED[i]``.
+
+Taking an output out of service changes nothing behind the VOQs. Cells that
+have joined a VOQ for that output still leave at it, and the tiles,
+crosspoint credits and scheduling behave as before. While the core's
+configuration is invalid (after either reset until the resend lands, see
+Clocks and resets) no output is out of service.
 
 Link credits
 ------------
@@ -381,8 +436,13 @@ Every input owes its linecard credits, one per free slot. The owed count per
 input runs from 0 to 8 and is set to 8 only by ``rst_n``. Each slot that goes
 back to the free list adds one. A slot goes back when the scheduler's read of
 its cell is granted (shortly after the cell joins its VOQ, before it is read
-out) and when a broken cell is dropped. A grant and a drop in one cycle return
-two slots. A cell that found no free slot held none and returns none.
+out) and when a broken cell is dropped. From release 2.2 a cell dropped for an
+output out of service adds one too. For the count it takes a free slot and
+returns it in the same cycle, so it is dropped this way only when a slot is
+free. A cell that found no free slot held none and returns none. Up to
+three slots return in one cycle (a read grant, a broken cell and a cell
+dropped for an output out of service), and the owed count rises by each of
+them.
 
 One credit is paid per cycle, as a one-cycle high pulse on ``rx_credit[i]``,
 while all of these hold:
@@ -416,21 +476,32 @@ For a linecard that follows these rules, this sum holds in every cycle:
    credits held by the linecard + credits owed + credit pulses and SOCs still
    on the link + occupied slots = 8.
 
-A slot is occupied from its SOC until its cell's read is granted. Once traffic
-has stopped, every cell has been delivered and the input is enabled with a
-valid configuration, the testbench checks that the credits held by the
-linecard equal the free slots, and that both equal 8. At the ports this means
-that each linecard holds exactly 8 credits and no further ``rx_credit`` pulse
-arrives.
+A slot is occupied from its SOC until its cell's read is granted, and a cell
+dropped for an output out of service occupies none. For such a linecard the
+sum also keeps the owed count within 0 to 8 in every cycle, three returns in
+one cycle included, so the stop at 8 described below never acts.
 
-A linecard that sends an SOC without a credit is not protected. The cell is
-accepted if a slot is free and dropped as an overrun otherwise, and the
-conservation rule no longer holds until the next ``rst_n``. The owed count then
-stops at 8, and returns beyond that are not owed.
+Once traffic has stopped, every accepted cell has been delivered and the input
+is enabled with a valid configuration, the testbench checks that the credits
+held by the linecard equal the free slots, and that both equal 8. At the ports
+this means that each linecard holds exactly 8 credits and no further
+``rx_credit`` pulse arrives.
+
+A linecard that sends an SOC without a credit is not protected. If a slot is
+free the cell is accepted, or dropped with its credit owed when its output is
+out of service, and otherwise it is dropped as an overrun. The conservation
+rule no longer holds until the next ``rst_n``. The owed count then stops at 8,
+and returns beyond that are not owed.
 
 Disabling an input stops only its credit payments. Cells sent on credits
 already paid are accepted and delivered as usual, and cells in its VOQs still
 leave. Enabling it again resumes payment of the owed credits.
+
+Replacing a linecard needs a core reset, in release 2.2 as before. The old
+card leaves with the credits it holds and the new card starts with none. A
+credit is paid only for a slot that returns, and only ``rst_n`` sets the owed
+count back to 8, so neither disabling the input nor taking its output out of
+service gives the new card a credit.
 
 Egress
 ------
@@ -564,7 +635,9 @@ Registers
 
 The APB4 block runs on ``pclk``. Registers are 32 bits wide at word addresses,
 and an address with ``paddr[1:0]`` not zero is unmapped. ``pprot`` is ignored.
-Reserved bits read 0 and ignore writes.
+Reserved bits read 0 and ignore writes. Fields new in release 2.2 are marked.
+Release 2.1 and earlier read ``ID`` as 0x5842_0100 and have reserved bits in
+place of ``OUTPUT_DISABLE``.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -578,13 +651,13 @@ Reserved bits read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5842_0100
-     - identification
+     - 0x5842_2200
+     - identification with the release number
    * - 0x004
      - ``INPUT_ENABLE``
      - RW
      - 0x0000_00FF
-     - [7:0] input enables (core-side write)
+     - [7:0] input enables, [15:8] output disables (core-side write)
    * - 0x008
      - ``STATUS``
      - RO
@@ -609,7 +682,7 @@ Reserved bits read 0 and ignore writes.
      - ``DROPPED[i]``
      - RO
      - none
-     - snapshot, cells of input *i* dropped
+     - snapshot, cells of input *i* dropped for any reason
    * - 0x140 + 4\ *o*
      - ``SENT[o]``
      - RO
@@ -617,6 +690,27 @@ Reserved bits read 0 and ignore writes.
      - snapshot, cells that left output *o*
 
 Every other address is unmapped. *i* and *o* run from 0 to 7.
+
+.. list-table:: ``ID``
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - bits
+     - field
+     - value
+     - meaning
+   * - [31:16]
+     - device code
+     - 0x5842
+     - Glasswort-XBAR
+   * - [15:8]
+     - ``RELEASE``
+     - 0x22
+     - release number, from release 2.2. Releases 1.0 to 2.1 read 0x01.
+   * - [7:0]
+     - reserved
+     - 0x00
+     - 
 
 .. list-table:: ``INPUT_ENABLE``
    :header-rows: 1
@@ -631,7 +725,13 @@ Every other address is unmapped. *i* and *o* run from 0 to 7.
      - 0xFF
      - bit *i* high allows link credits to input *i*, written only when
        ``pstrb[0]`` is high
-   * - [31:8]
+   * - [15:8]
+     - ``OUTPUT_DISABLE``
+     - 0x00
+     - bit 8+\ *o* high takes output *o* out of service (see Ingress),
+       written only when ``pstrb[1]`` is high (from release 2.2, reserved
+       in release 2.1 and earlier)
+   * - [31:16]
      - reserved
      - 0
      - 
@@ -700,13 +800,18 @@ high. ``prdata`` is 0 for writes and for errors.
 * A core-side write while ``CORE_RESET`` is set completes at once with
   ``pslverr`` high and has no effect. A core-side write that is waiting when
   ``rst_n`` asserts is aborted and completes the same way, and the ``pclk``
-  copy of ``INPUT_ENABLE`` and the snapshot registers keep their previous
-  values.
+  copy of ``INPUT_ENABLE`` (both bytes) and the snapshot registers keep their
+  previous values.
 
-``INPUT_ENABLE`` reads back its old value until the core acknowledges a write,
-and the core applies the new enables at the edge where it sees the request. A
-write with ``pstrb[0]`` low still performs the handshake and leaves the value
-unchanged.
+Every write to ``INPUT_ENABLE`` is one core-side write with one handshake,
+which carries both ``ENABLE`` and ``OUTPUT_DISABLE``. A byte whose strobe is
+low keeps its ``pclk`` copy, so a write with ``pstrb[1:0]`` both low still
+performs the handshake and changes nothing. ``INPUT_ENABLE`` reads back its old
+value until the core acknowledges the write, and both bytes of the ``pclk``
+copy load at the acknowledge. The core applies the new enables and disables
+together, at the edge where it sees the request. A release 2.1 word write
+(0x0000_00xx with every strobe high) writes zeros to ``OUTPUT_DISABLE``, so
+software of release 2.1 keeps every output in service.
 
 Snapshots
 ~~~~~~~~~
@@ -817,14 +922,18 @@ State after each reset
      - clear
      - unchanged
      - clear
-   * - ``INPUT_ENABLE`` (``pclk``)
+   * - ``INPUT_ENABLE`` (``pclk``), both bytes
      - unchanged
-     - 0xFF
-     - 0xFF
+     - 0x0000_00FF
+     - 0x0000_00FF
    * - core configuration
      - invalid until the resend of the kept value lands
-     - invalid until the resend of 0xFF lands
-     - invalid until the resend of 0xFF lands
+     - invalid until the resend of 0x0000_00FF lands
+     - invalid until the resend of 0x0000_00FF lands
+   * - outputs out of service (from release 2.2)
+     - none until the configuration lands
+     - none until the configuration lands
+     - none until the configuration lands
    * - ``rx_credit``
      - low until the configuration lands
      - paused until the configuration lands
@@ -839,14 +948,18 @@ State after each reset
      - abandoned
 
 After either reset ends, the ``pclk`` side sends the whole configuration
-(``INPUT_ENABLE``) to the core again on its own, once the ``pclk`` side is out
-of reset and ``CORE_RESET`` is clear. ``CONFIG_PENDING`` reads 1 until this
-resend completes, which is within 10 ``pclk`` periods after the later reset
-ends. Until it lands the core pays no link credits, so the inputs are silent. A
-software core-side write that starts while the resend is pending waits with
-``pready`` low until the resend completes, then makes its own handshake. Note
-that ``presetn`` alone enables every input again once the resend of 0xFF
-lands, so software that had disabled inputs must write ``INPUT_ENABLE`` again.
+(both bytes of ``INPUT_ENABLE``) to the core again on its own, once the
+``pclk`` side is out of reset and ``CORE_RESET`` is clear. ``CONFIG_PENDING``
+reads 1 until this resend completes, which is within 10 ``pclk`` periods after
+the later reset ends. Until it lands the core pays no link credits, so the
+inputs are silent, and no output is out of service. After ``presetn`` alone
+the traffic continues in that interval, so a cell sent then for a disabled
+output is accepted and delivered. A software core-side write that starts while
+the resend is pending waits with ``pready`` low until the resend completes,
+then makes its own handshake. Note that ``presetn`` alone enables every input
+and puts every output back in service once the resend of 0x0000_00FF lands, so
+software that had disabled inputs or outputs must write ``INPUT_ENABLE``
+again.
 
 When ``rst_n`` asserts, every stage of the core's reset pipeline asserts with
 it, and the core is reset at the next ``clk`` edge. So ``tx_*`` may show part
@@ -857,6 +970,10 @@ assertion and ignores ``tx_*`` from the assertion until the core leaves reset.
 If ``presetn`` asserts during a ``SNAPSHOT`` write, the core may already have
 taken the snapshot and cleared its sticky errors, and the snapshot registers
 keep their old values. Errors from that interval may then never be reported.
+In the same way, if ``presetn`` asserts during an ``INPUT_ENABLE`` write, the
+core may already have applied the written value. The written disables then act
+until the core sees the reset and marks its configuration invalid, and cells
+dropped in that interval stay counted in ``DROPPED[i]``.
 
 Transfers at a reset boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -875,7 +992,7 @@ No port accepts a transfer while the logic behind it is in reset.
   start it again after the reset.
 * APB in the first cycle after ``presetn``: a transfer whose setup phase is
   sampled at the third ``pclk`` edge after ``presetn`` rises is a normal
-  transfer. A read returns the reset values (``INPUT_ENABLE`` 0xFF,
+  transfer. A read returns the reset values (``INPUT_ENABLE`` 0x0000_00FF,
   ``CONFIG_PENDING`` 1), and a core-side write waits for the resend and then
   completes without error.
 * APB while only ``rst_n`` is low: every read completes normally, and
@@ -920,23 +1037,49 @@ needs no cycle-exact copy of the arbiters.
        on two later cycles, one per cycle
    * - a slot return and a credit payment on one input
      - the owed count changes by the returns less one
-   * - a broken-cell drop and the SOC that caused it
+   * - a broken-cell drop and the SOC that caused it, for an output in
+       service
      - the slot counts as returned (one credit owed) and the new cell takes it
        over at once, so the new cell is never dropped for want of a slot and
        ``DROPPED[i]`` rises by one
+   * - a broken-cell drop and the SOC that caused it, for an output out of
+       service (two drops, from release 2.2)
+     - the broken cell's slot returns and the new cell is dropped without
+       taking it, so ``DROPPED[i]`` rises by 2, the owed count by 2 and
+       ``BROKEN[i]`` is set
+   * - a read grant, a broken-cell drop and a drop for an output out of
+       service on one input (three slot returns, from release 2.2)
+     - all three count, the owed count rises by 3 and the credits are paid on
+       three later cycles, one per cycle
    * - a VOQ push and pop on one VOQ
      - both take effect, the pushed cell queues behind the others, and a cell
        pushed into an empty VOQ can be picked from the next cycle
-   * - the core applying a disable and a credit payment on that input
+   * - the core applying an input disable and a credit payment on that input
      - order free: the credit is paid or stays owed, and the sum of the
        conservation rule holds either way
+   * - an SOC sampled at the edge at which the core loads a new
+       ``OUTPUT_DISABLE``, in either direction (from release 2.2)
+     - the SOC is judged by the new value, and an SOC sampled one edge
+       earlier by the old value, so at the ports either outcome is possible
+       within the write (see Outputs out of service)
    * - a counter event at the snapshot edge
      - counted, and reported in the next snapshot
    * - an error event at the snapshot edge
      - the flag stays set and is reported in the next snapshot
    * - a software ``INPUT_ENABLE`` write while the automatic resend is pending
      - the write waits, then makes its own handshake and completes without
-       error, and the core ends with the written value
+       error, and the core ends with the written bytes (a byte whose strobe
+       was low keeps the resent value)
+   * - ``rst_n`` while an ``INPUT_ENABLE`` write that changes the disables is
+       waiting
+     - the write completes with ``pslverr`` high, the ``pclk`` copy keeps
+       both old bytes and the resend carries them, so the core ends with the
+       old disables
+   * - ``presetn`` while an ``INPUT_ENABLE`` write that changes the disables
+       is waiting
+     - the transfer is abandoned, the written disables may act until the core
+       sees the reset, and the resend carries 0x0000_00FF, so no output is out
+       of service until software writes again
    * - a core-side write while the core is in reset (``CORE_RESET`` set)
      - completes at once with ``pslverr`` high and no effect
    * - any APB transfer during a reset or in the first cycle after it
@@ -947,7 +1090,7 @@ needs no cycle-exact copy of the arbiters.
      - ``rx_credit`` is low and the linecard count is 0, so the credit is not
        seen and the owed count returns to 8
    * - ``rst_n`` and ``presetn`` overlapping
-     - the resend starts after both have ended and sends 0xFF
+     - the resend starts after both have ended and sends 0x0000_00FF
 
 Scan
 ----

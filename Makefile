@@ -327,62 +327,84 @@ clean-%: ; rm -rf $(level)
 ci-flow: integrity-tile
 ci-tile: ci-flow equiv-tile check-tile test-checks
 include flow/plane.mk
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks of both levels run side by side, each with the mutants
-# and coverage of its own RTL. The tile's flow runs through placement with
-# its gate, equivalence and layout check, and each level's constraints are
-# held to its limits before routing: the tile on its placed DEF, the plane
-# on its synthesized netlist. The own checks include the sustained, hot-spot,
-# starve and random runs built at two inputs per buffer.
+# The function checks of both levels and of release 2.2's ECO'd plane run side
+# by side: each level with the mutants and coverage of its own RTL, the ECO
+# with the mutants of its patched copies. The tile's flow runs through
+# placement with its gate, equivalence and layout check, and the constraints
+# are held to their limits before routing: the tile's on its placed DEF, the
+# plane's and the ECO's on their synthesized netlists. The own checks include
+# the sustained, hot-spot, starve and random runs built at two inputs per
+# buffer, and the reset check of the ECO's patched RTL. Release 1.0's
+# configuration has no ECO, so INPUTS_PER_BUFFER=2 leaves the ECO out of CI,
+# the sign-off and the hand-off.
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
 CI_CHECKS_xbar_tile ?= lock,design,bench,mutants,coverage
 CI_CHECKS_xbar_plane ?= lock,design,bench,mutants,coverage
+CI_CHECKS_xbar_plane_eco ?= lock,design,bench,mutants
+
+# The ECO's configuration names no design folder, only the build folder.
+ECO_LEVEL := $(if $(CONFIG_FILES),,xbar_plane_eco)
+ECO_SIGNOFF_VARS ?= -D build=$(BUILD)
+CI_LEVELS := xbar_tile xbar_plane $(ECO_LEVEL)
+signoff_vars = $(if $(filter xbar_plane_eco,$(1)),$(ECO_SIGNOFF_VARS),$(SIGNOFF_VARS))
 
 .PHONY: ci ci-function ci-early ci-own-checks
 ci: ci-function ci-tile ci-early ci-own-checks
 
-ci-function:
+ci-function: $(if $(ECO_LEVEL),$(ECO_SOURCES_DIR)/sources.done)
 	@mkdir -p $(CI_OUT)
 	@status=0; pids=; \
-	for level in xbar_tile xbar_plane; do \
-	    case $$level in xbar_tile) checks=$(CI_CHECKS_xbar_tile);; *) checks=$(CI_CHECKS_xbar_plane);; esac; \
-	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_VARS) --only $$checks --out $(CI_OUT)/$$level.function \
-	        > $(CI_OUT)/$$level.function.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	done; \
+	$(foreach level,$(CI_LEVELS),$(SIGNOFF) run signoff/$(level).toml $(call signoff_vars,$(level)) \
+	    --only $(CI_CHECKS_$(level)) --out $(CI_OUT)/$(level).function > $(CI_OUT)/$(level).function.log 2>&1 & \
+	    pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in xbar_tile xbar_plane; do tail -n 12 $(CI_OUT)/$$level.function.log; done; \
-	for level in xbar_tile xbar_plane; do \
+	for level in $(CI_LEVELS); do tail -n 12 $(CI_OUT)/$$level.function.log; done; \
+	for level in $(CI_LEVELS); do \
 	    tail -n 1 $(CI_OUT)/$$level.function.log | grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' || status=1; \
 	done; \
 	exit $$status
 
-ci-early: $(BUILD)/xbar_tile/3_3_detail_place.odb $(BUILD)/xbar_plane/1_synth.v
+# The ECO's configuration reads its design file from the patched sources.
+ci-early: $(BUILD)/xbar_tile/3_3_detail_place.odb $(BUILD)/xbar_plane/1_synth.v \
+    $(if $(ECO_LEVEL),$(ECO_SOURCES_DIR)/sources.done $(ECO_DIR)/1_synth.v)
 	@mkdir -p $(CI_OUT)
 	$(SIGNOFF) run signoff/xbar_tile.toml $(SIGNOFF_VARS) --early $(BUILD)/xbar_tile/3_3_detail_place.def --out $(CI_OUT)/xbar_tile.early
 	$(SIGNOFF) run signoff/xbar_plane.toml $(SIGNOFF_VARS) --early $(BUILD)/xbar_plane/1_synth.v --out $(CI_OUT)/xbar_plane.early
+	$(if $(ECO_LEVEL),$(SIGNOFF) run signoff/xbar_plane_eco.toml $(ECO_SIGNOFF_VARS) --early $(ECO_DIR)/1_synth.v --out $(CI_OUT)/xbar_plane_eco.early)
 
 ci-own-checks: $(BUILD)/xbar_tile/3_3_detail_place.odb
 	@$(MAKE) --no-print-directory bench-ipb2
 	@$(MAKE) --no-print-directory check-reset-x LEVEL=tile RESET_X_STAGES="rtl 1_synth 3_3_detail_place"
 	@$(MAKE) --no-print-directory check-reset-x LEVEL=plane RESET_X_STAGES="rtl"
+	$(if $(ECO_LEVEL),@$(MAKE) --no-print-directory check-reset-x LEVEL=plane_eco RESET_X_STAGES="rtl")
 	@$(MAKE) --no-print-directory check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES="3_3_detail_place"
 	@$(MAKE) --no-print-directory test-own-checks
 
 # SIGN-OFF
-# Both levels to their hand-off views, the sign-off command on each, then the
-# project's own checks. Every step runs, and the target fails if any failed.
+# The tile, release 2.1's plane and release 2.2's ECO'd plane to their
+# hand-off views, the sign-off command on each, then the project's own checks,
+# the ECO's after the plane's. Every step runs, and the target fails if any
+# failed. An ECO that does not build is neither signed off nor checked.
 FINAL_STAGE ?= 6_1_finish
+ECO_OWN_CHECKS := "check-reset-x LEVEL=plane_eco RESET_X_STAGES=$(FINAL_STAGE)" \
+    "check-scan-shift LEVEL=plane_eco SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
+    equiv-eco coupling-eco check-eco hierarchy-eco vt-mix-eco power-ratio-eco ir-maps-eco ir-hotspots-eco instance-counts-eco
 
 .PHONY: signoff
 signoff:
-	@status=0; \
+	@status=0; eco=$(ECO_LEVEL); \
 	$(MAKE) --no-print-directory views-tile measure-tile handoff-plane || exit 1; \
+	if [ -n "$$eco" ] && ! $(MAKE) --no-print-directory eco-sources handoff-eco; then \
+	    echo "signoff: the ECO'd plane did not build"; status=1; eco=; \
+	fi; \
 	for level in xbar_tile xbar_plane; do \
 	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_VARS) $(if $(CONFIG_FILES),--out $(BUILD)/signoff/$$level) || status=1; \
 	done; \
+	if [ -n "$$eco" ]; then $(SIGNOFF) run signoff/xbar_plane_eco.toml $(ECO_SIGNOFF_VARS) || status=1; fi; \
 	for target in "check-reset-x LEVEL=tile RESET_X_STAGES=$(FINAL_STAGE)" \
 	              "check-reset-x LEVEL=plane RESET_X_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
@@ -390,6 +412,9 @@ signoff:
 	              check-tile check-plane hierarchy-plane vt-mix-plane power-ratio ir-maps ir-hotspots bench-ipb2 instance-counts; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	if [ -n "$$eco" ]; then \
+	    for target in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	fi; \
 	exit $$status
 
 # SIGN-OFF EXCERPTS
@@ -405,25 +430,34 @@ excerpt:
 	    | sed -e "s|$$real/|$(BUILD)/|g" -e "s|$(CURDIR)/||g"
 
 # HAND-OFF
-# Each level's views gathered in one folder: layout, abstract, Liberty and
-# SPEF at the slow (SS), typical (TT) and fast (FF) corners, the netlist with
-# its scan chains, and the constraints of both modes, with their checksums.
+# Each level's views gathered in a folder of its own: layout, abstract,
+# Liberty and SPEF at the slow (SS), typical (TT) and fast (FF) corners, the
+# netlist with its scan chains, and the constraints of both modes, with their
+# checksums. Release 2.2's plane is the ECO'd plane, in xbar_plane beside the
+# tile, and release 2.1's plane moves to xbar_plane_2.1. The ECO keeps the
+# plane's constraints, which are taken from constraints/.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
     $(foreach corner,slow typical fast,$(1).$(corner).lib $(1).$(corner).spef)
 
+# Arguments: folder, views, level, constraints.
+define handoff_views
+mkdir -p $(HANDOFF_DIR)/$(1); \
+for view in $(call HANDOFF_VIEWS,$(3)); do \
+    case $$view in *.sdc) from=$(4);; *) from=$(2);; esac; \
+    test -s $$from/$$view || { echo "handoff: $$from/$$view is missing"; exit 1; }; \
+    cp $$from/$$view $(HANDOFF_DIR)/$(1)/; \
+done; \
+( cd $(HANDOFF_DIR)/$(1) && sha256sum * > SHA256SUMS )
+endef
+
 .PHONY: handoff
 handoff:
-	@$(MAKE) --no-print-directory views-tile handoff-plane
+	@$(MAKE) --no-print-directory views-tile handoff-plane $(if $(ECO_LEVEL),handoff-eco)
 	@rm -rf $(HANDOFF_DIR)
-	@for level in xbar_tile xbar_plane; do \
-	    mkdir -p $(HANDOFF_DIR)/$$level; \
-	    for view in $(call HANDOFF_VIEWS,$$level); do \
-	        test -s $(BUILD)/$$level/out/$$view || { echo "handoff: $$level/out/$$view is missing"; exit 1; }; \
-	        cp $(BUILD)/$$level/out/$$view $(HANDOFF_DIR)/$$level/; \
-	    done; \
-	    ( cd $(HANDOFF_DIR)/$$level && sha256sum * > SHA256SUMS ); \
-	done
+	@$(call handoff_views,xbar_tile,$(BUILD)/xbar_tile/out,xbar_tile,$(BUILD)/xbar_tile/out)
+	@$(call handoff_views,xbar_plane$(if $(ECO_LEVEL),_2.1),$(BUILD)/xbar_plane/out,xbar_plane,$(BUILD)/xbar_plane/out)
+	$(if $(ECO_LEVEL),@$(call handoff_views,xbar_plane,$(ECO_DIR)/out,xbar_plane,constraints))
 	@echo "# Written by make handoff from commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ', with local changes')" \
 	    > $(HANDOFF_DIR)/COMMIT
 	@ls -l $(HANDOFF_DIR)/*

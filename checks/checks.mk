@@ -1,6 +1,7 @@
 # RESET AND SCAN CHECKS
 # The tile's stages are built as needed. The plane's netlists come from its own
-# flow and are taken as they are, so a missing one fails its run.
+# flow and are taken as they are, so a missing one fails its run. LEVEL=plane_eco
+# runs the plane's checks on release 2.2's ECO'd plane.
 OWN_BUILD := $(or $(BUILD),build)
 OWN_CHECKS := $(OWN_BUILD)/own_checks
 RESET_X_STAGES ?= rtl 1_synth 3_2_scan_stitch 3_3_detail_place
@@ -9,7 +10,23 @@ OWN_PYTHON ?= python3
 
 own_design_tile := xbar_tile
 own_design_plane := xbar_plane
+own_design_plane_eco := xbar_plane_eco
 own_design = $(own_design_$(LEVEL))
+own_level = $(patsubst plane_eco,plane,$(LEVEL))
+own_label = $(if $(filter plane_eco,$(LEVEL)),'eco $(1)',$(1))
+
+# RELEASE 2.2 ECO
+# The ECO's rules build its layout in ECO_DIR and its patched sources in
+# ECO_SOURCES_DIR. Its checks name only files there and never a layout
+# checkpoint, so that no layout rule can rebuild the ECO from them. The RTL
+# list is the one that the ECO's settings give synthesis. The tile is release
+# 2.1's, and its netlists are taken as they are.
+ECO_DIR ?= $(OWN_BUILD)/xbar_plane_eco
+ECO_SOURCES_DIR ?= $(OWN_BUILD)/eco
+ECO_CHECK_SETTINGS ?= flow/xbar_plane_eco.cfg.tcl
+ECO_CHECK_PACKAGE = $(ECO_SOURCES_DIR)/rtl/xbar_pkg.sv
+ECO_CHECK_RTL = $(ECO_CHECK_PACKAGE) $(filter-out $(ECO_CHECK_PACKAGE),$(sort $(wildcard $(ECO_SOURCES_DIR)/rtl/*.sv)))
+ECO_CHECK_BENCH = $(patsubst tb/%,$(ECO_SOURCES_DIR)/tb/%,$(BENCH_TB))
 
 # NETLISTS BY LEVEL AND STAGE
 # The flow writes the netlists of FLOW_NETLIST_STAGES beside their databases. Those
@@ -18,16 +35,18 @@ own_design = $(own_design_$(LEVEL))
 FLOW_NETLIST_STAGES ?= 1_synth 3_2_scan_stitch 6_1_finish
 tile_netlist = $(if $(filter $(FLOW_NETLIST_STAGES),$(1)),$(OWN_BUILD)/xbar_tile/$(1).v,$(OWN_CHECKS)/xbar_tile/$(1).v)
 plane_netlist = $(OWN_BUILD)/xbar_plane/$(1).v $(call tile_netlist,$(1))
+plane_eco_netlist = $(ECO_DIR)/$(1).v $(call tile_netlist,$(1))
 own_need = $(if $(filter rtl,$(1)),,$(if $(filter 1_synth,$(1)),$(call tile_netlist,$(1)),\
     $(if $(filter $(FLOW_NETLIST_STAGES),$(1)),$(OWN_BUILD)/xbar_tile/$(1).odb,$(call tile_netlist,$(1)))))
-own_needs = $(sort $(foreach stage,$(1),$(call own_need,$(stage))))
+own_needs = $(if $(filter plane_eco,$(LEVEL)),$(ECO_SOURCES_DIR)/sources.done,$(sort $(foreach stage,$(1),$(call own_need,$(stage)))))
 
 chain_report_tile := $(OWN_BUILD)/xbar_tile/reports/scan_chains.rpt
 chain_report_plane := $(OWN_BUILD)/xbar_plane/reports/scan_chains.rpt
+chain_report_plane_eco := $(ECO_DIR)/reports/scan_chains.rpt
 
 OWN_SIM_ARGS = --simulator '$(SIM_RUN)' --file-list-option='$(SIM_FILE_LIST)' --top-option='$(SIM_TOP)' \
     --simulator-options='$(SIM_NETLIST) $(SIM_THREADS)'
-OWN_COMMON_ARGS = --package $(PACKAGE) --sram-model models/fakeregfile_64x64.sv $(OWN_SIM_ARGS)
+OWN_COMMON_ARGS = --package $(if $(filter plane_eco,$(LEVEL)),$(ECO_CHECK_PACKAGE),$(PACKAGE)) --sram-model models/fakeregfile_64x64.sv $(OWN_SIM_ARGS)
 
 $(OWN_CHECKS)/xbar_tile/%.v: $(OWN_BUILD)/xbar_tile/%.odb checks/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -40,15 +59,17 @@ $(OWN_CHECKS)/xbar_tile/%.v: $(OWN_BUILD)/xbar_tile/%.odb checks/write_netlist.t
 
 # FOUR-STATE RESET CHECK
 # Arguments: stage.
+own_sources = $(if $(filter plane_eco,$(LEVEL)),$(ECO_CHECK_RTL),$(call sources,$(own_design)))
+
 define reset_x_run
-$(OWN_PYTHON) checks/reset_xcheck.py --level $(LEVEL) --label $(1) \
-    $(if $(filter rtl,$(1)),--rtl $(call sources,$(own_design)),--netlist $(call $(LEVEL)_netlist,$(1))) \
+$(OWN_PYTHON) checks/reset_xcheck.py --level $(own_level) --label $(call own_label,$(1)) \
+    $(if $(filter rtl,$(1)),--rtl $(own_sources),--netlist $(call $(LEVEL)_netlist,$(1))) \
     --work $(OWN_CHECKS)/$(own_design)/reset_x/$(1) --report $(OWN_CHECKS)/$(own_design)/reset_x.$(1).rpt \
     $(OWN_COMMON_ARGS)
 endef
 
 check-reset-x: $(call own_needs,$(RESET_X_STAGES))
-	@test -n "$(own_design)" || { echo "LEVEL must be tile or plane"; exit 1; }
+	@test -n "$(own_design)" || { echo "LEVEL must be tile, plane or plane_eco"; exit 1; }
 	@test -n "$(strip $(RESET_X_STAGES))" || { echo "RESET_X_STAGES names no stage"; exit 1; }
 	@mkdir -p $(OWN_CHECKS)/$(own_design)
 	@status=0; $(foreach stage,$(RESET_X_STAGES),$(call reset_x_run,$(stage)) || status=1;) exit $$status
@@ -56,16 +77,16 @@ check-reset-x: $(call own_needs,$(RESET_X_STAGES))
 # SCAN SHIFT SIMULATION
 # Arguments: stage.
 define scan_shift_run
-$(OWN_PYTHON) checks/scan_shift.py --level $(LEVEL) --label $(1) \
+$(OWN_PYTHON) checks/scan_shift.py --level $(own_level) --label $(call own_label,$(1)) \
     --netlist $(firstword $(call $(LEVEL)_netlist,$(1))) --chain-report $(chain_report_$(LEVEL)) \
-    $(if $(filter plane,$(LEVEL)),--tile-netlist $(word 2,$(call $(LEVEL)_netlist,$(1))) \
+    $(if $(filter plane,$(own_level)),--tile-netlist $(word 2,$(call $(LEVEL)_netlist,$(1))) \
         --tile-chain-report $(chain_report_tile)) \
     --work $(OWN_CHECKS)/$(own_design)/scan_shift/$(1) --report $(OWN_CHECKS)/$(own_design)/scan_shift.$(1).rpt \
     $(OWN_COMMON_ARGS)
 endef
 
 check-scan-shift: $(call own_needs,$(SCAN_SHIFT_STAGES))
-	@test -n "$(own_design)" || { echo "LEVEL must be tile or plane"; exit 1; }
+	@test -n "$(own_design)" || { echo "LEVEL must be tile, plane or plane_eco"; exit 1; }
 	@test -n "$(strip $(SCAN_SHIFT_STAGES))" || { echo "SCAN_SHIFT_STAGES names no stage"; exit 1; }
 	@mkdir -p $(OWN_CHECKS)/$(own_design)
 	@status=0; $(foreach stage,$(SCAN_SHIFT_STAGES),$(call scan_shift_run,$(stage)) || status=1;) exit $$status
@@ -112,6 +133,18 @@ instance-counts:
 	@python3 -B checks/instance_counts.py --tile-def $(OWN_BUILD)/xbar_tile/6_1_finish.def \
 	    --plane-def $(OWN_BUILD)/xbar_plane/6_1_finish.def --tile-synth $(OWN_BUILD)/xbar_tile/1_synth.v \
 	    --plane-synth $(OWN_BUILD)/xbar_plane/1_synth.v --report $(OWN_BUILD)/reports/instance_counts.rpt
+
+# The ECO'd plane with release 2.1's tile, in the ECO's folder. The cells
+# that the ECO added are counted apart by the prefix of their names.
+ECO_CHECK_CELL_PREFIX = $(shell tclsh flow/settings.tcl xbar_plane_eco eco_cell_prefix)
+
+.PHONY: instance-counts-eco
+instance-counts-eco:
+	@mkdir -p $(ECO_DIR)/reports
+	@python3 -B checks/instance_counts.py --tile-def $(OWN_BUILD)/xbar_tile/6_1_finish.def \
+	    --plane-def $(ECO_DIR)/6_1_finish.def --tile-synth $(OWN_BUILD)/xbar_tile/1_synth.v \
+	    --plane-synth $(ECO_DIR)/1_synth.v $(if $(ECO_CHECK_CELL_PREFIX),--eco-prefix $(ECO_CHECK_CELL_PREFIX)) \
+	    --report $(ECO_DIR)/reports/instance_counts.rpt
 
 # CELLS AND POWER BY CAUSE
 # Read from the final layouts and the last power-ratio run of BREAKDOWN_BUILD,

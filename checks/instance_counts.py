@@ -38,8 +38,8 @@ def read_components(path):
     return components
 
 
-def count(components, macros):
-    counts = dict.fromkeys(KINDS, 0)
+def count(components, macros, kinds, eco_prefix=None):
+    counts = dict.fromkeys(kinds, 0)
     for name, master in components:
         if master in macros:
             counts["macros"] += 1
@@ -47,6 +47,8 @@ def count(components, macros):
             counts["taps"] += 1
         elif master.startswith(("FILLER", "DECAP")):
             counts["fill"] += 1
+        elif eco_prefix and name.startswith(eco_prefix):
+            counts["ECO cells"] += 1
         elif CLOCK_NAMES.match(name):
             counts["clock tree"] += 1
         elif HOLD_NAMES.match(name):
@@ -55,8 +57,8 @@ def count(components, macros):
             counts["other repair"] += 1
         else:
             counts["synthesized logic"] += 1
-    counts["logic placed"] = sum(counts[kind] for kind in ("synthesized logic", "clock tree", "hold buffers",
-                                                            "other repair"))
+    counts["logic placed"] = sum(counts[kind] for kind in ("synthesized logic", "ECO cells", "clock tree",
+                                                            "hold buffers", "other repair") if kind in counts)
     return counts
 
 
@@ -79,17 +81,21 @@ def main():
     parser.add_argument("--plane-synth", required=True)
     parser.add_argument("--tile-master", default="xbar_tile")
     parser.add_argument("--sram-master", default="fakeregfile_64x64")
+    parser.add_argument("--eco-prefix", help="name prefix of the cells that an ECO added, counted apart")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
+    kinds = KINDS
+    if arguments.eco_prefix:
+        kinds = KINDS[:1] + ("ECO cells",) + KINDS[1:]
     try:
-        tile = count(read_components(arguments.tile_def), set())
+        tile = count(read_components(arguments.tile_def), set(), kinds)
         plane_components = read_components(arguments.plane_def)
-        plane = count(plane_components, {arguments.tile_master, arguments.sram_master})
+        plane = count(plane_components, {arguments.tile_master, arguments.sram_master}, kinds, arguments.eco_prefix)
         tiles = sum(1 for _, master in plane_components if master == arguments.tile_master)
         if not tiles:
             raise CountError(f"{arguments.plane_def}: no instance of {arguments.tile_master}")
-        whole = {kind: plane[kind] + tiles * tile[kind] for kind in KINDS}
+        whole = {kind: plane[kind] + tiles * tile[kind] for kind in kinds}
         whole["macros"] = plane["macros"] - tiles
         tile_synth = synthesized_cells(arguments.tile_synth)
         plane_synth = synthesized_cells(arguments.plane_synth)
@@ -100,13 +106,15 @@ def main():
     lines = ["Placed instances of the final layouts", "",
              f"{'kind':<20} {'tile':>9} {'top':>9} {'plane':>9}",
              f"{'synthesized cells':<20} {tile_synth:>9,} {plane_synth:>9,} {plane_synth + tiles * tile_synth:>9,}"]
-    for kind in KINDS:
+    for kind in kinds:
         lines.append(f"{kind:<20} {tile[kind]:>9,} {plane[kind]:>9,} {whole[kind]:>9,}")
     placed = {level: counts["logic placed"] + counts["taps"] for level, counts in
               (("tile", tile), ("top", plane), ("plane", whole))}
     lines.append(f"{'logic and taps':<20} {placed['tile']:>9,} {placed['top']:>9,} {placed['plane']:>9,}")
     lines += ["", f"The plane counts the top's own instances and {tiles} tiles. The top's macros are its tiles "
               f"and SRAMs, the plane's its SRAMs. Fill holds filler and decap cells."]
+    if arguments.eco_prefix:
+        lines.append(f"ECO cells are the top's cells whose names begin with {arguments.eco_prefix}.")
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     sys.stdout.write("\n".join(lines) + "\n")

@@ -201,9 +201,11 @@ set column_high [expr {$column_x eq "" ? 0 : $column_x + $tile_width + $row_halo
 set faults {}
 set cells {}
 set taps {}
+# Filler and decaps are skipped, so that a routed DEF is judged on the same
+# cells as a placed one.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
         continue
     }
     set box [$inst getBBox]

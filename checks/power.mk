@@ -7,6 +7,10 @@ POWER_CPUS ?= 0-7
 POWER_RUN = taskset -c $(POWER_CPUS)
 POWER_PLANE := $(or $(BUILD),build)/xbar_plane
 POWER_TILE_OUT := $(or $(BUILD),build)/xbar_tile/out
+POWER_SETTINGS ?= flow/xbar_plane.cfg.tcl
+POWER_LIMITS ?= signoff/xbar_plane.limits.toml
+POWER_PACKAGE ?= $(PACKAGE)
+POWER_BENCH ?= $(BENCH_TB)
 
 POWER_SNAPSHOT_FILES ?= $(POWER_PLANE)/6_1_finish.v $(POWER_PLANE)/6_1_finish.spef $(POWER_PLANE)/6_1_finish.def \
     $(POWER_PLANE)/power_sources.toml $(POWER_TILE_OUT)/xbar_tile.v $(POWER_TILE_OUT)/xbar_tile.typical.spef \
@@ -34,17 +38,17 @@ POWER_SESSION = $(VIEWER) -exit -no_init -no_splash -threads 4
 
 power_ratio_args = --plane-netlist $(POWER_PLANE_NETLIST) --tile-netlist $(POWER_TILE_NETLIST) \
     --plane-spef $(POWER_PLANE_SPEF) --tile-spef $(POWER_TILE_SPEF) \
-    --package $(PACKAGE) --sram-model models/fakeregfile_64x64.sv --bench $(BENCH_TB) \
-    --settings flow/xbar_plane.cfg.tcl --period-ns $(BENCH_PERIOD_NS) \
+    --package $(POWER_PACKAGE) --sram-model models/fakeregfile_64x64.sv --bench $(POWER_BENCH) \
+    --settings $(POWER_SETTINGS) --period-ns $(BENCH_PERIOD_NS) \
     --simulator '$(SIM_RUN)' --file-list-option='$(SIM_FILE_LIST)' --top-option='$(SIM_TOP)' \
     --simulator-options='$(POWER_SIM_OPTIONS)' --activity-option='$(SIM_ACTIVITY)' \
     --activity-from-option='$(SIM_ACTIVITY_FROM)' --stop-option='$(SIM_STOP_AT)' \
     --sta '$(POWER_SESSION)' --sta-script checks/power_ratio.tcl
 
-ir_maps_args = --plane-settings flow/xbar_plane.cfg.tcl --tile-settings flow/xbar_tile.cfg.tcl \
+ir_maps_args = --plane-settings $(POWER_SETTINGS) --tile-settings flow/xbar_tile.cfg.tcl \
     --plane-def $(POWER_PLANE_DEF) --plane-spef $(POWER_PLANE_SPEF) \
     --tile-def $(POWER_TILE_DEF) --tile-spef $(POWER_TILE_SPEF) --tile-lef $(POWER_TILE_LEF) --tile-lib $(POWER_TILE_LIB) \
-    --sram-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib --limits signoff/xbar_plane.limits.toml \
+    --sram-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib --limits $(POWER_LIMITS) \
     --activity $(POWER_DIR)/ratio/virus/pins.saif --figures $(POWER_DIR)/ratio/virus/figures.txt \
     --openroad '$(VIEWER) -exit -no_init -no_splash -threads 8' --script checks/ir_maps.tcl
 
@@ -70,6 +74,23 @@ ir-maps:
 # The worst regions of the last IR maps, with the cells that draw there.
 ir-hotspots:
 	@$(POWER_PYTHON) checks/ir_hotspots.py --work $(POWER_DIR)/ir --report $(POWER_DIR)/ir_hotspots.rpt
+
+# RELEASE 2.2 ECO
+# The same three checks on the ECO'd plane, with its patched bench and its
+# own limits file, in a power folder of its own.
+ECO_POWER_DIR ?= $(ECO_DIR)/power
+eco_power_vars = POWER_DIR=$(ECO_POWER_DIR) POWER_PLANE=$(ECO_DIR) POWER_SETTINGS=$(ECO_CHECK_SETTINGS) \
+    POWER_LIMITS=signoff/xbar_plane_eco.limits.toml POWER_PACKAGE=$(ECO_CHECK_PACKAGE) POWER_BENCH="$(ECO_CHECK_BENCH)"
+
+.PHONY: power-ratio-eco ir-maps-eco ir-hotspots-eco
+power-ratio-eco: $(ECO_SOURCES_DIR)/sources.done
+	@$(MAKE) --no-print-directory power-ratio $(eco_power_vars)
+
+ir-maps-eco:
+	@$(MAKE) --no-print-directory ir-maps $(eco_power_vars)
+
+ir-hotspots-eco:
+	@$(MAKE) --no-print-directory ir-hotspots $(eco_power_vars)
 
 # CHECKS ON BAD INPUTS
 # The virus activity taken from a window in which the plane idles must fail

@@ -178,3 +178,24 @@ finish-eco: ; @$(MAKE) --no-print-directory $(ECO)/6_1_finish.odb
 handoff-eco: ; @$(MAKE) --no-print-directory $(ECO)/out/handoff.done
 picture-eco: ; @$(MAKE) --no-print-directory $(ECO)/6_1_finish.png
 equiv-eco: ; @$(MAKE) --no-print-directory $(ECO)/equiv.proved
+
+# COUPLING OF THE SPINE
+# The sign-off times no crosstalk, so the largest coupling share among the
+# spine's nets in the extracted parasitics is reported, not judged.
+$(ECO)/reports/coupling.rpt: $(ECO)/6_1_finish.odb checks/coupling_share.py
+	@echo "xbar_plane_eco: coupling of the spine's nets"
+	@python3 -B checks/coupling_share.py --spef $(ECO)/6_1_finish.spef --report $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# The measurement must fail on parasitics with a line that it can't read.
+.PHONY: coupling-eco test-coupling-fails
+coupling-eco: ; @$(MAKE) --no-print-directory $(ECO)/reports/coupling.rpt
+test-coupling-fails: $(ECO)/6_1_finish.odb
+	@mkdir -p $(ECO)/tests
+	@awk '/^\*CAP/ && !done {print; print "1 *1:1"; done = 1; next} {print}' $(ECO)/6_1_finish.spef > $(ECO)/tests/unread_cap.spef
+	@if python3 -B checks/coupling_share.py --spef $(ECO)/tests/unread_cap.spef --report $(ECO)/tests/unread_cap.rpt \
+	        > $(ECO)/tests/unread_cap.log 2>&1; then \
+	    echo "unread_cap: the coupling measurement passed a SPEF with a line that it can't read"; exit 1; fi
+	@grep -q 'unread capacitance line' $(ECO)/tests/unread_cap.log \
+	    || { echo "unread_cap: the coupling measurement failed for another reason"; cat $(ECO)/tests/unread_cap.log; exit 1; }
+	@echo "unread_cap: coupling measurement fails as it must"

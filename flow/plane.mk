@@ -131,6 +131,15 @@ $(PLANE)/reports/floorplan_check.rpt: $(PLANE)/3_3_detail_place.odb checks/plane
 	    $(PNR_RUN) checks/plane_floorplan_check.tcl > $(PLANE)/logs/floorplan_check.log 2>&1 \
 	    || { tail -n 30 $(PLANE)/logs/floorplan_check.log; exit 1; }
 
+# The ECO'd plane has no placed stage of its own, so its routed DEF is
+# checked. Filler and decaps are not counted as cells there.
+$(ECO_DIR)/reports/floorplan_check.rpt: $(ECO_DIR)/6_1_finish.def checks/plane_floorplan_check.tcl
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "xbar_plane_eco: floorplan check"
+	@DESIGN=xbar_plane SETTINGS=$(ECO_CHECK_SETTINGS) DEF=$(ECO_DIR)/6_1_finish.def REPORT=$@ \
+	    $(PNR_RUN) checks/plane_floorplan_check.tcl > $(ECO_DIR)/logs/floorplan_check.log 2>&1 \
+	    || { tail -n 30 $(ECO_DIR)/logs/floorplan_check.log; exit 1; }
+
 # The check must fail on the floorplan kept for that purpose.
 check-plane-floorplan-fails:
 	@mkdir -p $(PLANE)/logs $(PLANE)/reports
@@ -144,11 +153,12 @@ check-plane-floorplan-fails:
 	fi
 
 # TARGETS
-.PHONY: tile-views-plane picture-plane check-plane check-plane-floorplan-fails routed-picture-plane
+.PHONY: tile-views-plane picture-plane check-plane check-plane-floorplan-fails routed-picture-plane check-eco
 tile-views-plane: ; @$(MAKE) --no-print-directory $(TILE_VIEWS)
 picture-plane: ; @$(MAKE) --no-print-directory $(PLANE)/3_3_detail_place.png
 routed-picture-plane: ; @$(MAKE) --no-print-directory $(PLANE)/6_1_finish.png
 check-plane: ; @$(MAKE) --no-print-directory $(PLANE)/reports/floorplan_check.rpt
+check-eco: ; @$(MAKE) --no-print-directory $(ECO_DIR)/reports/floorplan_check.rpt
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # The plane's netlist with each tile copy linked to the routed tile's own
@@ -157,25 +167,33 @@ STA ?= sta
 STA_RUN = $(STA) -no_init -no_splash -threads $(THREADS) -exit
 HIERARCHY_MODES := func shift
 HIERARCHY_CORNERS := slow typical fast
-hierarchy_env = SETTINGS=flow/xbar_plane.cfg.tcl TOP_NETLIST=$(1) TOP_SPEF=$(PLANE)/6_1_finish.spef \
+hierarchy_env = SETTINGS=$(or $(5),flow/xbar_plane.cfg.tcl) TOP_NETLIST=$(1) TOP_SPEF=$(or $(4),$(PLANE)/6_1_finish.spef) \
     TILE_NETLIST=$(TILE_OUT)/xbar_tile.v TILE_SPEF=$(TILE_OUT)/xbar_tile.$(3).spef MODE=$(2) CORNER=$(3)
 
 TILE_ROUTED := $(TILE_OUT)/xbar_tile.v $(foreach corner,$(HIERARCHY_CORNERS),$(TILE_OUT)/xbar_tile.$(corner).spef)
 
+# Arguments: name, folder, settings.
+define flat_timing
+@mkdir -p $(2)/reports $(2)/logs
+@rm -f $@ $@.*
+@status=0; \
+for mode in $(HIERARCHY_MODES); do for corner in $(HIERARCHY_CORNERS); do \
+    echo "$(1): flat timing, $$mode at $$corner"; \
+    $(call hierarchy_env,$(2)/6_1_finish.v,$$mode,$$corner,$(2)/6_1_finish.spef,$(3)) REPORT=$@.$$mode.$$corner \
+        $(STA_RUN) checks/hierarchy_timing.tcl > $(2)/logs/hierarchy.$$mode.$$corner.log 2>&1 || status=1; \
+    test -f $@.$$mode.$$corner || { tail -n 5 $(2)/logs/hierarchy.$$mode.$$corner.log; status=1; }; \
+done; done; \
+cat $(foreach mode,$(HIERARCHY_MODES),$(foreach corner,$(HIERARCHY_CORNERS),$@.$(mode).$(corner))) > $@.new 2>/dev/null; \
+grep -E '^(FAIL|INFO (func|shift))' $@.new; \
+if [ $$status -ne 0 ]; then echo "$(1): flat timing fails"; exit 1; fi
+@mv $@.new $@
+endef
+
 $(PLANE)/reports/hierarchy.rpt: $(PLANE)/6_1_finish.odb $(TILE_ROUTED) checks/hierarchy_timing.tcl
-	@mkdir -p $(PLANE)/reports $(PLANE)/logs
-	@rm -f $@ $@.*
-	@status=0; \
-	for mode in $(HIERARCHY_MODES); do for corner in $(HIERARCHY_CORNERS); do \
-	    echo "xbar_plane: flat timing, $$mode at $$corner"; \
-	    $(call hierarchy_env,$(PLANE)/6_1_finish.v,$$mode,$$corner) REPORT=$@.$$mode.$$corner \
-	        $(STA_RUN) checks/hierarchy_timing.tcl > $(PLANE)/logs/hierarchy.$$mode.$$corner.log 2>&1 || status=1; \
-	    test -f $@.$$mode.$$corner || { tail -n 5 $(PLANE)/logs/hierarchy.$$mode.$$corner.log; status=1; }; \
-	done; done; \
-	cat $(foreach mode,$(HIERARCHY_MODES),$(foreach corner,$(HIERARCHY_CORNERS),$@.$(mode).$(corner))) > $@.new 2>/dev/null; \
-	grep -E '^(FAIL|INFO (func|shift))' $@.new; \
-	if [ $$status -ne 0 ]; then echo "xbar_plane: flat timing fails"; exit 1; fi
-	@mv $@.new $@
+	$(call flat_timing,xbar_plane,$(PLANE),flow/xbar_plane.cfg.tcl)
+
+$(ECO_DIR)/reports/hierarchy.rpt: $(ECO_DIR)/6_1_finish.v $(ECO_DIR)/6_1_finish.spef $(TILE_ROUTED) checks/hierarchy_timing.tcl
+	$(call flat_timing,xbar_plane_eco,$(ECO_DIR),$(ECO_CHECK_SETTINGS))
 
 # The check must fail on a netlist whose tile 3 takes its clock through a
 # string of buffers.
@@ -199,7 +217,17 @@ $(PLANE)/reports/vt_mix.rpt: $(PLANE)/6_1_finish.odb checks/vt_mix.tcl
 	@cat $@.new
 	@mv $@.new $@
 
-.PHONY: hierarchy-plane handoff-plane vt-mix-plane
+$(ECO_DIR)/reports/vt_mix.rpt: $(ECO_DIR)/6_1_finish.def checks/vt_mix.tcl
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	@rm -f $@ $@.new
+	@SETTINGS=$(ECO_CHECK_SETTINGS) DEF=$(ECO_DIR)/6_1_finish.def REPORT=$@.new $(ODB_RUN) checks/vt_mix.tcl \
+	    > $(ECO_DIR)/logs/vt_mix.log 2>&1 || { tail -n 3 $(ECO_DIR)/logs/vt_mix.log; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
+.PHONY: hierarchy-plane handoff-plane vt-mix-plane hierarchy-eco vt-mix-eco
 hierarchy-plane: ; @$(MAKE) --no-print-directory $(PLANE)/reports/hierarchy.rpt
 vt-mix-plane: ; @$(MAKE) --no-print-directory $(PLANE)/reports/vt_mix.rpt
+hierarchy-eco: ; @$(MAKE) --no-print-directory $(ECO_DIR)/reports/hierarchy.rpt
+vt-mix-eco: ; @$(MAKE) --no-print-directory $(ECO_DIR)/reports/vt_mix.rpt
 handoff-plane: ; @$(MAKE) --no-print-directory $(PLANE)/out/handoff.done

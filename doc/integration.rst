@@ -12,13 +12,18 @@ The block is 100 x 800 um in run R6. That is eight tile pitches of 100 um in
 height and two 50 um bump pitches in width, so it lands on the chip's bump
 grid in both directions.
 
-These notes describe release 2.1, whose tiles share each buffer among four
-inputs (``INPUTS_PER_BUFFER`` = 4). Release 2.1 has the ports, pins, outline
-and scan chains of release 2.0 and differs from it in the layout inside. Release 1.0's configuration, with two
-inputs per buffer, a 46.17 x 96 um tile and a 4-bit ``xp_credit``, is built
-by ``make INPUTS_PER_BUFFER=2`` and was handed off as release 1.0. The plane
-has the same outline and ports in both configurations, but the pin
-positions, the timing and the scan chains differ.
+These notes describe release 2.2, whose tiles share each buffer among four
+inputs (``INPUTS_PER_BUFFER`` = 4). Release 2.2 is release 2.1's routed plane
+with a functional change in the top (see Output disables and ID). Its ports,
+pins, outline, timing views and power are as in release 2.1, and its sign-off
+holds the ports, pins and outline to release 2.1's layout. Figures marked run
+R6 were measured on release 2.1's plane. Release 2.1 has the ports, pins,
+outline and scan chains of release 2.0 and differs from it in the layout
+inside. Release 1.0's configuration, with two inputs per buffer, a
+46.17 x 96 um tile and a 4-bit ``xp_credit``, is built by ``make
+INPUTS_PER_BUFFER=2`` and was handed off as release 1.0. The plane has the
+same outline and ports in both configurations, but the pin positions, the
+timing and the scan chains differ.
 
 These notes cover what the chip needs to place and connect the block. The
 ports, registers and reset behaviour are specified in the interface
@@ -125,8 +130,11 @@ Views
 -----
 
 ``make handoff`` builds every view from a clean checkout and gathers them
-under ``build/handoff/``, one folder for each level (``xbar_plane`` and
-``xbar_tile``). Each folder holds a ``SHA256SUMS`` of its files, and
+under ``build/handoff/``, one folder for each level. ``xbar_plane`` holds
+release 2.2's plane, ``xbar_plane_2.1`` holds release 2.1's plane, and
+``xbar_tile`` holds the tile that both share. Both plane folders name their
+files with ``xbar_plane`` as ``LEVEL`` in the table below, and they carry the
+same constraints. Each folder holds a ``SHA256SUMS`` of its files, and
 ``build/handoff/COMMIT`` names the commit that the views were built from and
 whether the checkout had local changes.
 
@@ -290,6 +298,20 @@ states what a reset of one domain alone does.
 The link resets with the core. The chip must bring the linecards' credit
 counts to zero for as long as ``rst_n`` is low (see Linecard obligations).
 
+Output disables and ID
+----------------------
+
+Release 2.2 adds the field ``OUTPUT_DISABLE`` in ``INPUT_ENABLE[15:8]``,
+whose bit *o* takes output *o* out of service, and ``ID`` carries the release
+number. The interface specification gives both in sections Registers and
+Ingress. Software written for release 2.1 keeps its behaviour if it writes
+zeros to ``INPUT_ENABLE[15:8]``, as a word write of 0x0000_00xx does.
+
+The disables serve an egress link that is out of service while its input
+side still carries traffic. Replacing a linecard still needs a core reset
+(``rst_n``), because the input's credits leave with the old card and only
+``rst_n`` gives them back (interface specification, section Link credits).
+
 Power and bumps
 ---------------
 
@@ -418,6 +440,10 @@ both final netlists shows, and the value held in each flop alternates in
 polarity along the chain. Test patterns must take the polarity of each flop
 from the netlist.
 
+Release 2.2 adds 8 ``clk`` flops to chain 18 and 16 ``pclk`` flops to chain
+32, each just ahead of the nearest flop of its clock. Both chains stay odd in
+length, so their ``scan_out`` keeps the polarity of the table.
+
 The synchronizer flops and the SRAMs are on no chain. Both clocks shift at
 100 MHz.
 
@@ -459,3 +485,7 @@ Known risks
   to 150 um would put retiming registers on the spine and credit wires and
   lengthen the loop to 9 cycles, which cuts a single input-to-output stream to
   about 89% of line rate.
+* The sign-off's timing has no crosstalk delay or noise analysis, and the
+  layout's crosstalk repairs are off from placement on. The largest coupling
+  share among the spine's nets in the extracted parasitics is given in the
+  README, and it was not timed.

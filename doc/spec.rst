@@ -810,8 +810,8 @@ bound on each net's length, because the routes of a tree-builder trunk
 strayed round the crowded channel and picked up coupling from the spine
 wires. Beside each leaf a tap buffer takes the top registers nearest to it,
 and the tree builder grows the top's local trees under the taps, so top
-registers come out about 20 ps before the tiles' registers. Top clock gates
-sit in those trees. The SRAM clock pins are hung on the register trees, so
+registers come out about 20 ps before the tiles' registers. The top has no
+clock gates, so every clock gate of the plane is in a tile. The SRAM clock pins are hung on the register trees, so
 that they are balanced with the registers that they exchange data with.
 
 Sign-off counts the port budgets from the mean arrival at the registers. The
@@ -1143,6 +1143,171 @@ same testbench with one tile as the instance, and by a tile bench of its own.
    * - floorplan check
      - utilization, pin sides, channel, tile pitch, macro orientation, chains
        and routing layers of the placed design
+
+Release 2.2 ECO
+---------------
+
+Release 2.2 adds output disables and a release number in ``ID`` to the
+signed-off release 2.1. Bit *o* of the new field ``OUTPUT_DISABLE`` in
+``INPUT_ENABLE`` takes output *o* out of service, and each input then drops a
+cell for that output whole at its SOC and owes its link credit back at once.
+The interface specification gives the function in sections Registers and
+Ingress.
+
+RTL change
+~~~~~~~~~~
+
+The change stays in the top's register block and ingress units. In ``pclk``
+the handshake's data register and the read-back copy of the configuration
+each grow by 8 bits, and in ``clk`` the core copy grows by 8 flops. Each
+ingress unit gains the drop condition, the SRAM write enable of a dropped
+cell, a second source of owed credits and a ``DROPPED`` counter that can add
+two in one cycle. All new flops are in the top, and the tiles, SRAMs, spine
+and credit units are untouched.
+
+The figures of this section are from run X1, the ECO's first build.
+
+.. list-table:: Synthesis of the top, run X1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - count
+     - release 2.1
+     - release 2.2
+   * - cells
+     - 22,598
+     - 22,783
+   * - registers
+     - 5,136
+     - 5,160
+
+The patched RTL synthesizes to 185 more cells. Both cell counts include the
+tile and SRAM instances, which the count of the top's own logic in Inputs per
+buffer leaves out.
+
+Flow
+~~~~
+
+Release 2.1's RTL, bench and scripts stay as they are, and make rebuilds
+release 2.1's routed plane from them as the ECO's start. The RTL and bench
+changes are patches under ``eco/``, which make applies to copies in the build
+folder. The ECO then runs in scripted stages:
+
+#. synthesis of the patched RTL, with the plane's own synthesis
+#. the change set
+#. the cones of the change points, cut at nets of the start
+#. the netlist stage, which edits the routed start
+#. the route stage, on the ECO's nets alone
+#. the finish: fill, checks, scan chains traced from the routed database,
+   extraction, GDS and the views
+
+The project's own equivalence proof shows the ECO's routed netlist equal to
+the patched RTL.
+
+Change set
+~~~~~~~~~~
+
+The change set comes from an equivalence comparison of release 2.1's
+synthesized netlist against the patched RTL. Its failing points are the three
+read-data bits at which ``ID`` changes. The comparison takes the new registers
+as having no partner, so a second comparison that pairs registers one to one
+counts the points that rest on them, 480 in run X1, the failing points among
+them. The change set holds both, with the new flops' own inputs. The cones
+script checks its own count of points on new registers against the
+comparison's.
+
+.. list-table:: Change set, run X1
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - kind
+     - points
+     - of which
+   * - register inputs
+     - 440
+     - ``DROPPED`` counter bits 256, free-list bits 64, owed-count bits 32,
+       cell-destination bits 24, cell-slot bits 24, state bits 16 and the
+       new flops 24
+   * - SRAM pins
+     - 56
+     - write enable and write address of each input
+   * - output ports
+     - 8
+     - ``prdata[15:8]``
+   * - all
+     - 504
+     - 
+
+Cones
+~~~~~
+
+Each change point's fan-in cone is taken from the patched netlist down to
+registers, ports and macro pins. The cone is cut wherever a net of the routed
+start computes the same function. Candidate nets come from a bit-parallel
+simulation of both netlists on the same random leaf values, and a SAT solver
+proves each candidate before it is used, either as the net itself or as its
+complement through one inverter. In run X1 the cones copy 1,505 cells and
+reuse 583 start nets. Registers keep their names, and copied gates and their
+nets get new names with the prefix ``eco_``.
+
+Netlist stage
+~~~~~~~~~~~~~
+
+The netlist stage copies the cells into the routed start and moves each
+change point to its new driver. An output port keeps its output buffer, and
+the buffer's input moves. A port that is read for the first time
+(``pwdata[15:8]`` and ``pstrb[1]``) gets a buffer of its own. Start cells that
+drive nothing any more are removed, 1,331 of them in run X1. The new cells
+are placed at the mean of what they connect to and legalized with every start
+cell locked. Fill is taken out for this and put back by the finish.
+
+Each new flop takes the clock net of the nearest flop of its clock, which is
+a leaf of that clock's tree, and that flop's scan enable, and it joins that
+flop's chain just ahead of it. The top has no clock gates, so the load
+enables of the new flops are in the copied cones, as synthesis built them. In
+run X1 the flops of the core copy join chain 18 and the ``pclk`` flops join
+chain 32.
+
+Route stage
+~~~~~~~~~~~
+
+The router routes the ECO's nets incrementally. Where it leaves violations,
+the nets that it names are ripped up and routed again, for up to four rounds.
+Setup, hold, slew and capacitance are then repaired on the ECO's nets alone,
+with the margins of the plane's own route repair (for hold, the routed column
+of Hold repair margins). Every other cell and net is untouchable and locked in
+place meanwhile.
+
+Frozen table
+~~~~~~~~~~~~
+
+The ECO's sign-off holds the layout to the routed start by a frozen table.
+
+.. list-table:: Frozen table
+   :header-rows: 1
+   :widths: 20 80
+
+   * - entry
+     - contents
+   * - keep
+     - ports, pins, pin order, outline, clock tree and placement
+   * - exceptions
+     - the new flops, which are new sinks of the clock tree, and the removed
+       cells. The netlist stage writes the list, and a copy of it is
+       committed, which make compares with the build.
+
+The ECO's own goals on cells added, removed and moved and on nets rerouted are
+set from the change set. They stand in the ECO's sign-off configuration and in
+its run record (run X1).
+
+How release 2.1 is still built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-plane``, or any other plane target, builds release 2.1's plane
+in ``build/xbar_plane`` exactly as before. ``make handoff-eco`` builds release
+2.2's plane from it in ``build/xbar_plane_eco``. ``make handoff`` gathers
+release 2.2's plane in ``build/handoff/xbar_plane`` and release 2.1's in
+``build/handoff/xbar_plane_2.1``.
 
 Targets
 -------

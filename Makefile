@@ -387,9 +387,13 @@ ci-own-checks: $(BUILD)/xbar_tile/3_3_detail_place.odb
 # SIGN-OFF
 # The tile, release 2.1's plane and release 2.2's ECO'd plane to their
 # hand-off views, the sign-off command on each, then the project's own checks,
-# the ECO's after the plane's. Every step runs, and the target fails if any
-# failed. An ECO that does not build is neither signed off nor checked.
+# the ECO's after the plane's. The tile and the plane are signed off side by
+# side, and the ECO, whose level check reads the tile's run, beside the
+# plane's own checks. Each sign-off log is kept in the build folder. Every
+# step runs, and the target fails if any failed. An ECO that does not build
+# is neither signed off nor checked.
 FINAL_STAGE ?= 6_1_finish
+SIGNOFF_OPTIONS ?=                  # --release for a release's run: nothing may stand open
 ECO_OWN_CHECKS := "check-reset-x LEVEL=plane_eco RESET_X_STAGES=$(FINAL_STAGE)" \
     "check-scan-shift LEVEL=plane_eco SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
     equiv-eco coupling-eco check-eco hierarchy-eco vt-mix-eco power-ratio-eco ir-maps-eco ir-hotspots-eco instance-counts-eco
@@ -401,10 +405,18 @@ signoff:
 	if [ -n "$$eco" ] && ! $(MAKE) --no-print-directory eco-sources handoff-eco; then \
 	    echo "signoff: the ECO'd plane did not build"; status=1; eco=; \
 	fi; \
+	pids=; \
 	for level in xbar_tile xbar_plane; do \
-	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_VARS) $(if $(CONFIG_FILES),--out $(BUILD)/signoff/$$level) || status=1; \
+	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_VARS) $(SIGNOFF_OPTIONS) $(if $(CONFIG_FILES),--out $(BUILD)/signoff/$$level) \
+	        > $(BUILD)/signoff.$$level.log 2>&1 & \
+	    pids="$$pids $$!"; \
 	done; \
-	if [ -n "$$eco" ]; then $(SIGNOFF) run signoff/xbar_plane_eco.toml $(ECO_SIGNOFF_VARS) || status=1; fi; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(BUILD)/signoff.xbar_tile.log $(BUILD)/signoff.xbar_plane.log; \
+	if [ -n "$$eco" ]; then \
+	    $(SIGNOFF) run signoff/xbar_plane_eco.toml $(ECO_SIGNOFF_VARS) $(SIGNOFF_OPTIONS) > $(BUILD)/signoff.xbar_plane_eco.log 2>&1 & \
+	    eco_pid=$$!; \
+	fi; \
 	for target in "check-reset-x LEVEL=tile RESET_X_STAGES=$(FINAL_STAGE)" \
 	              "check-reset-x LEVEL=plane RESET_X_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
@@ -413,6 +425,8 @@ signoff:
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	if [ -n "$$eco" ]; then \
+	    wait $$eco_pid || status=1; \
+	    cat $(BUILD)/signoff.xbar_plane_eco.log; \
 	    for target in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	fi; \
 	exit $$status

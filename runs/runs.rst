@@ -312,3 +312,14 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 1,380.1 and 4,577 (cells)
+   * - X1
+     - plane (ECO)
+     - release 2.2's ECO on release 2.1's routed plane: change set, cones,
+       netlist, route and repair, finish and views; sign-off's physical
+       checks PASS; drc with seeds 101 to 104, PASS
+     - +22.5 (flat +23.9)
+     - 0
+     - +2.6 at FF
+     - 0
+     - 0 judged
+     - 4,667 (cells)

@@ -388,8 +388,9 @@ ci-own-checks: $(BUILD)/xbar_tile/3_3_detail_place.odb
 # The tile, release 2.1's plane and release 2.2's ECO'd plane to their
 # hand-off views, the sign-off command on each, then the project's own checks,
 # the ECO's after the plane's. The tile and the plane are signed off side by
-# side, and the ECO, whose level check reads the tile's run, beside the
-# plane's own checks. Each sign-off log is kept in the build folder. Every
+# side, and then the ECO, whose level check reads the tile's run, beside the
+# plane's own checks and the ECO's. Each sign-off log, and the log of the
+# ECO's own checks, is kept in the build folder. Every
 # step runs, and the target fails if any failed. An ECO that does not build
 # is neither signed off nor checked.
 FINAL_STAGE ?= 6_1_finish
@@ -417,6 +418,12 @@ signoff:
 	    $(SIGNOFF) run signoff/xbar_plane_eco.toml $(ECO_SIGNOFF_VARS) $(SIGNOFF_OPTIONS) > $(BUILD)/signoff.xbar_plane_eco.log 2>&1 & \
 	    eco_pid=$$!; \
 	fi; \
+	rm -f $(BUILD)/own_checks.eco.failed; \
+	if [ -n "$$eco" ]; then \
+	    { for target in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || echo FAIL > $(BUILD)/own_checks.eco.failed; done; } \
+	        > $(BUILD)/own_checks.eco.log 2>&1 & \
+	    checks_pid=$$!; \
+	fi; \
 	for target in "check-reset-x LEVEL=tile RESET_X_STAGES=$(FINAL_STAGE)" \
 	              "check-reset-x LEVEL=plane RESET_X_STAGES=$(FINAL_STAGE)" \
 	              "check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
@@ -427,7 +434,9 @@ signoff:
 	if [ -n "$$eco" ]; then \
 	    wait $$eco_pid || status=1; \
 	    cat $(BUILD)/signoff.xbar_plane_eco.log; \
-	    for target in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	    wait $$checks_pid; \
+	    cat $(BUILD)/own_checks.eco.log; \
+	    ! test -f $(BUILD)/own_checks.eco.failed || status=1; \
 	fi; \
 	exit $$status
 

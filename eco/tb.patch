@@ -453,7 +453,7 @@ diff -ruN a/tb/xbar_ref_model.sv b/tb/xbar_ref_model.sv
        end else if (addr == ADDR_STATUS) begin
 diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 --- a/tb/xbar_tb.sv	2026-12-24 21:11:49.633926561 +0000
-+++ b/tb/xbar_tb.sv	2026-12-24 22:58:13.847220995 +0000
++++ b/tb/xbar_tb.sv	2026-12-25 00:30:25.422853865 +0000
 @@ -118,6 +118,8 @@
    longint pulse_first [PORTS] = '{default: 0};
    longint pulse_last [PORTS] = '{default: 0};
@@ -591,7 +591,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      int owed;
      logic [31:0] data;
  
-@@ -1299,6 +1340,418 @@
+@@ -1299,6 +1340,427 @@
        idle_credit_check();
      end
      idle_snapshot();
@@ -837,9 +837,11 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +
 +  // At every input: a cell for the output from idle, followed by a stray beat once its eight beats
 +  // are over, then broken cells for it, each followed by an SOC while the input discards, for it
-+  // and for an output in service. None sets BROKEN or OVERRUN. Then a broken cell for another
-+  // output ended by an SOC for this one: two drops in one cycle, BROKEN set and two credits owed.
++  // and for an output in service. None sets BROKEN or OVERRUN. Then broken cells for another
++  // output, each ended by an SOC for this one: two drops in one cycle, BROKEN set and two credits
++  // owed. Full slots at the end show a broken slot that never came back.
 +  task automatic drop_cases(int dest);
++    int hot = (dest + 1 + $urandom_range(PORTS - 2)) % PORTS;
 +    int doubles = 0;
 +    set_turnaround(1, 4);
 +    set_disables(8'h01 << dest);
@@ -859,19 +861,26 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +    fill_slots((dest + 1 + $urandom_range(PORTS - 2)) % PORTS);
 +    idle_snapshot();
 +
++    // Every input streams to a congested output and runs out of slots, so that each new cell takes
++    // the slot that a grant has just freed. The broken cell comes after 8 to 15 others and so meets
++    // every slot.
 +    foreach (model.double_drops[i]) doubles -= model.double_drops[i];
-+    for (int i = 0; i < PORTS; i++) begin
-+      void'(linecard[i].add_broken((dest + 1 + $urandom_range(PORTS - 2)) % PORTS, 1 + $urandom_range(6)));
-+      void'(linecard[i].add_cell(dest));
-+      void'(linecard[i].add_cell((dest + 1 + $urandom_range(PORTS - 2)) % PORTS));
++    for (int queued = CELL_SLOTS; queued < 2 * CELL_SLOTS; queued++) begin
++      for (int i = 0; i < PORTS; i++) begin
++        repeat (queued) void'(linecard[i].add_cell(hot));
++        void'(linecard[i].add_broken(hot, 1 + $urandom_range(6)));
++        void'(linecard[i].add_cell(dest));
++        void'(linecard[i].add_cell((dest + 1 + $urandom_range(PORTS - 2)) % PORTS));
++      end
++      drain(3000);
++      idle_credit_check();
 +    end
-+    drain(2000);
-+    idle_credit_check();
-+    fill_slots((dest + 1 + $urandom_range(PORTS - 2)) % PORTS);
++    fill_slots(hot);
 +    idle_snapshot();
 +    foreach (model.double_drops[i]) doubles += model.double_drops[i];
-+    if (doubles != PORTS) begin
-+      fail($sformatf("bench: %0d inputs dropped two cells in one cycle, expected %0d", doubles, PORTS));
++    if (doubles != PORTS * CELL_SLOTS) begin
++      fail($sformatf("bench: %0d broken cells ended by an SOC for an output out of service, expected %0d", doubles,
++                     PORTS * CELL_SLOTS));
 +    end
 +  endtask
 +
@@ -1010,7 +1019,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    // RESETS
-@@ -1347,7 +1800,7 @@
+@@ -1347,7 +1809,7 @@
    task automatic first_access_after(bit apb_side, output bit wrote);
      logic [31:0] data;
      logic error;
@@ -1019,7 +1028,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      wrote = 0;
      if (apb_side) begin
        wait (presetn === 1'b1);
-@@ -1358,10 +1811,14 @@
+@@ -1358,10 +1820,14 @@
      case (choice)
        0: apb_read(ADDR_INPUT_ENABLE, data);
        1: apb_read(ADDR_STATUS, data);
@@ -1035,7 +1044,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      endcase
    endtask
  
-@@ -1390,6 +1847,7 @@
+@@ -1390,6 +1856,7 @@
        core = kind != 1;
        apb_side = kind != 0;
        set_turnaround(1, 16);
@@ -1043,7 +1052,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        start_traffic(6 + $urandom_range(10));
        wait_cycles(40 + $urandom_range(200));
        model.disarm_all();
-@@ -1445,12 +1903,14 @@
+@@ -1445,12 +1912,14 @@
        if (model.enable_reg != 8'hFF) begin
          set_enable(8'hFF);
        end
@@ -1059,7 +1068,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
  
      // rst_n during each beat of a cell
      for (int position = 0; position < BEATS; position++) begin
-@@ -1476,6 +1936,7 @@
+@@ -1476,6 +1945,7 @@
    // RESETS ACROSS A CLOCK CROSSING
    task automatic crossing_case(int kind, bit snapshot_write, int offset);
      bit [7:0] target = 8'($urandom()) & ~(8'h01 << $urandom_range(PORTS - 1));
@@ -1067,7 +1076,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      int probe_input = $urandom_range(PORTS - 1);
      int probe_output = $urandom_range(PORTS - 1);
      bit [7:0] previous;
-@@ -1483,6 +1944,7 @@
+@@ -1483,6 +1953,7 @@
      logic error;
  
      if (snapshot_write) begin
@@ -1075,7 +1084,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        snapshot();
        read_register(ADDR_ERROR);
        read_register(ADDR_ACCEPTED + 12'(4 * probe_input));
-@@ -1500,7 +1962,7 @@
+@@ -1500,7 +1971,7 @@
          if (snapshot_write) begin
            apb_write(ADDR_SNAPSHOT, $urandom(), 4'($urandom()), error);
          end else begin
@@ -1084,7 +1093,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
          end
          abandoned = apb.abandoned;
        end
-@@ -1532,7 +1994,7 @@
+@@ -1532,7 +2003,7 @@
        read_register(ADDR_ACCEPTED + 12'(4 * probe_input));
        read_register(ADDR_SENT + 12'(4 * probe_output));
      end else if (abandoned) begin
@@ -1093,7 +1102,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        read_register(ADDR_INPUT_ENABLE);
      end
  
-@@ -1540,6 +2002,7 @@
+@@ -1540,6 +2011,7 @@
        enable_all_and_check();
      end
      idle_credit_check();
@@ -1101,7 +1110,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    // An input enabled again pays exactly what it owes, on consecutive cycles
-@@ -1575,6 +2038,7 @@
+@@ -1575,6 +2047,7 @@
      span[1] = int'(apb.complete_cycle - apb.first_cycle) + 16;
      read_snapshot();
      $display("crossing: configuration write %0d cycles, snapshot %0d cycles", span[0] - 16, span[1] - 16);
@@ -1109,7 +1118,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
  
      for (int transfer = 0; transfer < 2; transfer++) begin
        for (int kind = 0; kind < 3; kind++) begin
-@@ -1815,6 +2279,7 @@
+@@ -1815,6 +2288,7 @@
    endtask
  
    task automatic test_apb();
@@ -1117,7 +1126,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      logic [31:0] data;
      logic [31:0] first;
      logic error;
-@@ -1895,6 +2360,25 @@
+@@ -1895,6 +2369,25 @@
        idle_credit_check();
      end
  
@@ -1143,7 +1152,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      // counters survive a snapshot and sticky errors clear
      for (int i = 0; i < PORTS; i++) begin
        xbar_cell item;
-@@ -2155,9 +2639,11 @@
+@@ -2155,9 +2648,11 @@
      // Cycle limits per run, about twice what each needs
      case (test_name)
        "sustained": watchdog_cycles = 30000;

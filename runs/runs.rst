@@ -323,3 +323,24 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 4,667 (cells)
+   * - C4
+     - all
+     - ``.ci/run`` from a clean clone of commit eb9c0df with an emptied
+       environment, beside run R7, exit 0 in 864 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R7
+     - all
+     - ``make signoff SIGNOFF_OPTIONS=--release`` from an empty build
+       folder, release 2.2 (commit eb9c0df): tile, release 2.1's plane and
+       the ECO'd plane
+     - +122.5 tile, +22.6 plane 2.1, +22.5 ECO (flat +23.9)
+     - 0
+     - +1.9, +5.6 and +2.6 at FF (flat +2.6)
+     - 0
+     - 0 judged
+     - 1,380.1, 4,577 and 4,667 (cells)

@@ -1,5 +1,5 @@
 X1: the output-disable ECO on release 2.1's routed plane
-=======================================================
+========================================================
 
 The ECO's stages were first run in scratch folders on release 2.1's plane as
 ``make`` rebuilt it at the start of the work (commit ba1a41d, the same RTL
@@ -148,10 +148,10 @@ of the routed netlist against the patched RTL passed ("equivalence proved").
      - 37,166
    * - cells added, removed, moved
      -
-     - 2,087, 1,331, 0
+     - 2,095, 1,331, 0 (as measured in R7 on the same layout)
    * - nets routed again
      -
-     - 5,336
+     - 5,325
    * - scan chains 18 and 32, flops
      - 135 and 811
      - 143 and 827

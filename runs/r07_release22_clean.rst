@@ -130,5 +130,10 @@ What was not run
 ``make bench-long`` (the drop counter's long run) and the protocol models
 were not run for release 2.2. The bench's own seed sweep of the resets,
 crossing and apb runs found them failing on 20 of 30 seeds other than the
-sign-off's, before and after the patch; it is listed as open. The
-hand-off (``make handoff``) was not run in R7's folder.
+sign-off's, before and after the patch; it is listed as open.
+
+``make handoff`` then ran in R7's folder at commit 8f1c579 (records only
+since eb9c0df) and gathered the views in ``build/handoff``: ``xbar_tile``,
+``xbar_plane`` (release 2.2, the ECO'd plane) and ``xbar_plane_2.1``, each
+with its GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, both modes'
+SDC and SHA256SUMS.

@@ -176,3 +176,60 @@ breakdown:
 	$(BREAKDOWN_RUN) $(OWN_PYTHON) -B checks/power_breakdown.py $(power_breakdown_args) \
 	    --work $(BREAKDOWN_WORK)/power --report $(OWN_BUILD)/reports/power_breakdown.rpt || status=1; \
 	exit $$status
+
+# SPINE CHANNEL TRACKS
+# Free tracks at each height of the channel between the ingress strip and the
+# tile column, read from a routed plane's DEF. CHANNEL_DIR names another
+# level's folder (build/xbar_plane_si for a later ECO). The DEF is no
+# prerequisite, so that no layout rule can rebuild a plane for this count.
+CHANNEL_DIR ?= $(ECO_DIR)
+CHANNEL_DEF ?= $(CHANNEL_DIR)/6_1_finish.def
+CHANNEL_REPORT ?= $(CHANNEL_DIR)/reports/channel_tracks.rpt
+CHANNEL_SEGMENTS ?= $(CHANNEL_REPORT:.rpt=.segments.tsv)
+CHANNEL_SETTINGS ?= xbar_plane
+CHANNEL_LAYERS ?= M3 M5 M7
+CHANNEL_BIN ?= 2.0
+CHANNEL_CASES ?= $(OWN_CASES)/channel_tracks
+channel_setting = $(shell tclsh flow/settings.tcl $(CHANNEL_SETTINGS) $(1))
+CHANNEL_LEFS = $(call channel_setting,cell_lefs) $(call channel_setting,sram_lef) $(call channel_setting,tile_lef)
+
+# Arguments: DEF, report, segment listing.
+define channel_tracks_run
+$(OWN_PYTHON) -B checks/channel_tracks.py --def $(1) --tech-lef $(call channel_setting,tech_lef) \
+    $(foreach lef,$(CHANNEL_LEFS),--lef $(lef)) --layers '$(CHANNEL_LAYERS)' --bin $(CHANNEL_BIN) \
+    --top-signal-layer $(call channel_setting,top_signal_layer) --report $(2) --segments $(3)
+endef
+
+.PHONY: channel-tracks test-channel-tracks-fails
+channel-tracks:
+	@$(call channel_tracks_run,$(CHANNEL_DEF),$(CHANNEL_REPORT),$(CHANNEL_SEGMENTS))
+
+# Each case must make the count fail, and fail on what it breaks: a DEF that
+# is missing, one cut off inside its NETS section, and one with a net field
+# that the count does not know.
+channel_case = $(CHANNEL_CASES)/$(1)
+define channel_case_run
+@if $(call channel_tracks_run,$(2),$(call channel_case,$(1)).rpt,$(call channel_case,$(1)).tsv) \
+    > $(call channel_case,$(1)).log 2>&1; then \
+    echo "$(1): the track count passed $(3)"; exit 1; fi
+@grep -q '^FAIL channel tracks: .*$(4)' $(call channel_case,$(1)).log \
+    || { echo "$(1): the track count failed for another reason"; cat $(call channel_case,$(1)).log; exit 1; }
+@echo "$(1): the track count fails as it must"
+@sed 's/^/    /' $(call channel_case,$(1)).log
+endef
+
+test-channel-tracks-fails:
+	@test -f $(CHANNEL_DEF) || { echo "$(CHANNEL_DEF) is missing, so no case can be cut from it"; exit 1; }
+	@rm -rf $(CHANNEL_CASES)
+	@mkdir -p $(CHANNEL_CASES)
+	$(call channel_case_run,missing_def,$(CHANNEL_CASES)/none.def,a DEF that does not exist,No such file)
+	@nets=$$(grep -n -m1 '^NETS ' $(CHANNEL_DEF) | cut -d: -f1); \
+	    test -n "$$nets" || { echo "$(CHANNEL_DEF) has no NETS section"; exit 1; }; \
+	    head -n $$((nets + 20000)) $(CHANNEL_DEF) > $(CHANNEL_CASES)/truncated_nets.def
+	$(call channel_case_run,truncated_nets,$(CHANNEL_CASES)/truncated_nets.def,a DEF cut off in its NETS section,ends inside its NETS section)
+	@rm -f $(CHANNEL_CASES)/truncated_nets.def
+	@line=$$(awk '/^NETS / { nets = 1 } nets && / \+ USE SIGNAL/ { print NR; exit }' $(CHANNEL_DEF)); \
+	    test -n "$$line" || { echo "$(CHANNEL_DEF) has no signal net to edit"; exit 1; }; \
+	    sed "$${line}s/ + USE SIGNAL/ + USAGE SIGNAL/" $(CHANNEL_DEF) > $(CHANNEL_CASES)/unknown_field.def
+	$(call channel_case_run,unknown_field,$(CHANNEL_CASES)/unknown_field.def,a net with an unknown field,unread net field .USAGE.)
+	@rm -f $(CHANNEL_CASES)/unknown_field.def

@@ -46,3 +46,7 @@ SIM_STOP_AT       = -timeout
 # The change set of the release 2.2 ECO comes from an equivalence comparison.
 ECO_CHANGE_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tclsh tools/eco_change_set.tcl
 ECO_HOOKS = tools/eco_hooks.tcl
+
+# CROSSTALK
+# The crosstalk check takes the router's own terms for switching neighbours.
+CROSSTALK_HOOKS = tools/crosstalk_hooks.tcl

@@ -36,7 +36,7 @@ PENDING_FILE := $(if $(CONFIG_FILES),signoff/pending.ipb$(INPUTS_PER_BUFFER),sig
 SIGNOFF_VARS := -D build=$(BUILD) -D designs=$(DESIGNS)
 
 include tools/tools.mk
--include tb/bench.mk model/model.mk checks/checks.mk checks/power.mk
+-include tb/bench.mk model/model.mk checks/checks.mk checks/power.mk checks/crosstalk.mk
 
 $(BUILD)/config/xbar_pkg.sv: rtl/xbar_pkg.sv
 	@mkdir -p $(@D)

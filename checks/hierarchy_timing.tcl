@@ -49,7 +49,7 @@ report_parasitic_annotation > $report_file.annotation
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc [set sdc_$mode]
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [set sdc_$mode]}]
 set_propagated_clock [all_clocks]
 
 # SLACK
@@ -62,6 +62,31 @@ report_checks -path_delay max -group_path_count 20 -format end > $report_file.pa
 report_checks -path_delay min -group_path_count 20 -format end >> $report_file.paths
 report_checks -path_delay max -fields {slew cap} -digits 1 >> $report_file.paths
 report_checks -path_delay min -fields {slew cap} -digits 1 >> $report_file.paths
+
+# ENDPOINTS
+# The worst setup and hold endpoints by slack, for the crosstalk check's
+# comparison, where the make rule asks for them, with the constraints as read
+# here, since the port budgets take this session's clock arrivals.
+if {[info exists ::env(ENDPOINTS)]} {
+    if {![info exists ::env(SDC)]} {
+        write_sdc $report_file.sdc
+    }
+    set out [open $report_file.endpoints w]
+    foreach {kind delay} {setup max hold min} {
+        set listed {}
+        foreach path [find_timing_paths -path_delay $delay -group_path_count $::env(ENDPOINTS) -endpoint_path_count 1 -sort_by_slack] {
+            set name [get_full_name [get_property $path endpoint]]
+            if {![dict exists $listed $name]} {
+                dict set listed $name 1
+                puts $out [join [list $kind $name [get_property $path slack]] \t]
+            }
+            if {[dict size $listed] >= $::env(ENDPOINTS)} {
+                break
+            }
+        }
+    }
+    close $out
+}
 
 # CLOCK ARRIVALS
 # The late arrival, derates included, at the clock pin of every clk register

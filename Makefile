@@ -328,6 +328,7 @@ ci-flow: integrity-tile
 ci-tile: ci-flow equiv-tile check-tile test-checks
 include flow/plane.mk
 include eco/eco.mk
+include eco/si.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels and of release 2.2's ECO'd plane run side

@@ -1,0 +1,123 @@
+# RELEASE 2.3 CROSSTALK ECO
+# Release 2.2's routed plane, as make builds it, is the start. The change list
+# is derived from the crosstalk check on that start and committed, so that the
+# ECO builds before the start's sign-off; make si-change-checked derives it
+# again from the build and compares.
+SI := $(BUILD)/xbar_plane_si
+SI_SETTINGS = $(ECO_SETTINGS) flow/xbar_plane_si.cfg.tcl
+SI_CHANGE_LIST := eco/si_change.tcl
+SI_TILE_VIEWS_DIR ?= $(TILE_VIEWS_DIR)
+SI_TILE_VIEWS = $(SI_TILE_VIEWS_DIR)/xbar_tile.lef $(foreach corner,$(TILE_CORNERS),$(SI_TILE_VIEWS_DIR)/xbar_tile.$(corner).lib)
+SI_ENV = DESIGN=xbar_plane SETTINGS=flow/xbar_plane_si.cfg.tcl BUILD_DIR=$(SI) ECO_HOOKS=$(ECO_HOOKS) \
+    TILE_VIEWS_DIR=$(SI_TILE_VIEWS_DIR) CHANGE_LIST=$(SI_CHANGE_LIST)
+SI_LEFS = $(call cfg,xbar_plane,tech_lef) $(call cfg,xbar_plane,cell_lefs) $(call cfg,xbar_plane,sram_lef) $(SI_TILE_VIEWS_DIR)/xbar_tile.lef
+
+# CHANGE LIST
+# From the start's crosstalk check, track count and sign-off extraction.
+SI_CHANGE_DIR := $(SI)/change
+$(SI_CHANGE_DIR)/change.json: flow/si_change_list.py flow/si_query.tcl $(ECO)/6_1_finish.odb $(ECO_DIR)/reports/crosstalk/judged.tsv
+	@mkdir -p $(@D) $(SI)/logs
+	@echo "xbar_plane_si: change list"
+	@$(SI_ENV) BUILD_DIR=$(SI_CHANGE_DIR) START_DB=$(ECO)/6_1_finish.odb NETS=$(@D)/nets.tsv OVER_TILES=$(@D)/over_tiles.tsv \
+	    $(PNR_RUN) flow/si_query.tcl > $(SI)/logs/change_query.log 2>&1 || { tail -n 20 $(SI)/logs/change_query.log; exit 1; }
+	@$(MAKE) --no-print-directory channel-tracks CHANNEL_DIR=$(ECO) CHANNEL_REPORT=$(@D)/channel_tracks.rpt \
+	    CHANNEL_SEGMENTS=$(@D)/channel_tracks.segments.tsv
+	@python3 -B flow/si_change_list.py --estimate $(ECO_DIR)/reports/crosstalk --nets $(@D)/nets.tsv \
+	    --over-tiles $(@D)/over_tiles.tsv --segments $(@D)/channel_tracks.segments.tsv --tracks $(@D)/channel_tracks.rpt \
+	    --spef $(OWN_BUILD)/signoff/xbar_plane_eco/parasitics/SS.spef --tile-netlist $(TILE_OUT)/xbar_tile.v \
+	    --out $@.new --tcl $(@D)/si_change.tcl --frozen $(@D)/xbar_plane_si.frozen.toml > $(SI)/logs/change_list.log 2>&1 \
+	    || { cat $(SI)/logs/change_list.log; exit 1; }
+	@mv $@.new $@
+	@cat $(SI)/logs/change_list.log
+
+.PHONY: si-change-list si-change-checked
+si-change-list: ; @$(MAKE) --no-print-directory $(SI_CHANGE_DIR)/change.json
+si-change-checked: si-change-list
+	@cmp -s $(SI_CHANGE_DIR)/si_change.tcl $(SI_CHANGE_LIST) \
+	    || { echo "$(SI_CHANGE_LIST) differs from the change list derived from this build"; exit 1; }
+	@cmp -s $(SI_CHANGE_DIR)/xbar_plane_si.frozen.toml signoff/xbar_plane_si.frozen.toml \
+	    || { echo "signoff/xbar_plane_si.frozen.toml differs from the one derived from this build"; exit 1; }
+	@cmp -s $(SI_CHANGE_DIR)/change.json eco/si_change.json \
+	    || { echo "eco/si_change.json differs from the change list derived from this build"; exit 1; }
+	@echo "xbar_plane_si: the committed change list is the one derived from this build"
+
+# LAYOUT STAGES OF THE CROSSTALK ECO
+$(SI)/8_0_si_start.odb: $(ECO)/6_1_finish.odb
+	@mkdir -p $(@D)
+	@cp $< $@
+
+define si_stage
+$(SI)/$(1).inputs: FORCE $(SI_TILE_VIEWS)
+	$$(call stamp,flow/$(2).tcl flow/eco_common.tcl flow/plane_common.tcl flow/common.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) $$(SI_SETTINGS) $(SI_CHANGE_LIST) $$(call constraints,xbar_plane) $(SI_TILE_VIEWS),$$(PNR_VERSION))
+
+$(SI)/$(1).odb: $(SI)/$(1).inputs $(3)
+	@mkdir -p $(SI)/logs
+	@echo "xbar_plane_si: $(2)"
+	@rm -f $$@
+	@$$(SI_ENV) $$(PNR_RUN) flow/$(2).tcl > $(SI)/logs/$(1).log 2>&1 \
+	    || { tail -n 40 $(SI)/logs/$(1).log; exit 1; }
+	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
+endef
+
+$(eval $(call si_stage,8_1_si_wires,si_wires,$(SI)/8_0_si_start.odb))
+$(eval $(call si_stage,8_2_si_cells,si_cells,$(SI)/8_1_si_wires.odb))
+$(eval $(call si_stage,6_1_finish,si_finish,$(SI)/8_2_si_cells.odb))
+
+# LAYOUT AND HAND-OFF VIEWS
+$(SI)/gds.inputs: FORCE $(SI_TILE_VIEWS)
+	$(call stamp,flow/plane_gds.py $(SI_SETTINGS) $(SI_TILE_VIEWS_DIR)/xbar_tile.gds,$(shell $(KLAYOUT) -v 2>&1))
+
+$(SI)/out/layout.gds: $(SI)/gds.inputs $(SI)/6_1_finish.odb
+	@mkdir -p $(@D) $(SI)/logs
+	@echo "xbar_plane_si: layout"
+	@rm -f $@
+	@DESIGN=xbar_plane DEF=$(SI)/6_1_finish.def GDS=$@ LAYER_TECH=$(call cfg,xbar_plane,layer_tech) \
+	    LEFS="$(SI_LEFS)" CELL_GDS="$(SI_TILE_VIEWS_DIR)/xbar_tile.gds $(call cfg,xbar_plane,cell_gds)" \
+	    ALLOW_EMPTY="$(call cfg,xbar_plane,gds_allow_empty)" \
+	    PIN_DATATYPE=$(call cfg,xbar_plane,pin_datatype) DRAWN_DATATYPE=$(call cfg,xbar_plane,drawn_datatype) \
+	    $(KLAYOUT) -zz -r flow/plane_gds.py > $(SI)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(SI)/logs/gds.log; exit 1; }
+	@test -f $@ || { echo "$@ was not written"; exit 1; }
+
+$(SI)/views.inputs: FORCE $(SI_TILE_VIEWS)
+	$(call stamp,flow/plane_views.tcl flow/plane_common.tcl flow/common.tcl $(LAYOUT_HOOKS) $(SI_SETTINGS) $(call constraints,xbar_plane) $(SI_TILE_VIEWS),$(PNR_VERSION))
+
+$(SI)/out/views.done: $(SI)/views.inputs $(SI)/6_1_finish.odb
+	@mkdir -p $(@D)
+	@rm -f $@
+	@for corner in $(call cfg,xbar_plane,view_corners); do \
+	    echo "xbar_plane_si: views at the $$corner corner"; \
+	    $(SI_ENV) CORNER=$$corner OUT_DIR=$(@D) $(PNR_RUN) flow/plane_views.tcl \
+	        > $(SI)/logs/views.$$corner.log 2>&1 \
+	    || { tail -n 20 $(SI)/logs/views.$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+$(SI)/out/handoff.done: $(SI)/out/layout.gds $(SI)/out/views.done
+	@cp $(SI)/out/layout.gds $(SI)/out/xbar_plane.gds
+	@cp $(SI)/6_1_finish.def $(SI)/out/xbar_plane.def
+	@cp $(SI)/6_1_finish.v $(SI)/out/xbar_plane.v
+	@cp $(PLANE)/power_sources.toml $(SI)/power_sources.toml
+	@for sdc in $(call constraints,xbar_plane); do cp $$sdc $(SI)/out/; done
+	@touch $@
+	@ls $(SI)/out
+
+# EQUIVALENCE
+# The routed netlist against release 2.2's patched RTL, scan_en held at 0.
+$(SI)/equiv.inputs: FORCE $(ECO_SOURCES)/sources.done
+	$(call stamp,tools/equiv.tcl $(SI_SETTINGS) $(ECO_RTL),$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_BUDGET))
+
+$(SI)/equiv.proved: $(SI)/equiv.inputs $(SI)/6_1_finish.odb
+	@echo "xbar_plane_si: equivalence of the routed netlist"
+	@rm -f $@
+	@$(EQUIV_RUN) flow/xbar_plane_si.cfg.tcl $(SI)/6_1_finish.v $(SI)/equiv $(THREADS) $(EQUIV_BUDGET) \
+	    > $(SI)/logs/equiv.log 2>&1 || { tail -n 20 $(SI)/logs/equiv.log; exit 1; }
+	@tail -n 1 $(SI)/logs/equiv.log > $@
+	@cat $@
+
+.PHONY: wires-si cells-si finish-si handoff-si equiv-si
+wires-si: ; @$(MAKE) --no-print-directory $(SI)/8_1_si_wires.odb
+cells-si: ; @$(MAKE) --no-print-directory $(SI)/8_2_si_cells.odb
+finish-si: ; @$(MAKE) --no-print-directory $(SI)/6_1_finish.odb
+handoff-si: ; @$(MAKE) --no-print-directory $(SI)/out/handoff.done
+equiv-si: ; @$(MAKE) --no-print-directory $(SI)/equiv.proved

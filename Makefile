@@ -328,6 +328,7 @@ ci-flow: integrity-tile
 ci-tile: ci-flow equiv-tile check-tile test-checks
 include flow/plane.mk
 include eco/eco.mk
+include flow/tile_si.mk
 include eco/si.mk
 
 # CONTINUOUS INTEGRATION

@@ -14,7 +14,13 @@ SI_LEFS = $(call cfg,xbar_plane,tech_lef) $(call cfg,xbar_plane,cell_lefs) $(cal
 
 # CHANGE LIST
 # From the start's crosstalk check, track count and sign-off extraction.
+# A net takes the spacing rule where its setup stage slows by 60 ps or more,
+# while every bin that it crosses keeps half its free tracks. A driver is made
+# larger where its net's stage slows by 10 ps or more.
 SI_CHANGE_DIR := $(SI)/change
+SI_STAGE_DELTA := 60
+SI_RESIZE_DELTA := 10
+SI_TRACK_RESERVE := 0.5
 $(SI_CHANGE_DIR)/change.json: flow/si_change_list.py flow/si_query.tcl $(ECO)/6_1_finish.odb $(ECO_DIR)/reports/crosstalk/judged.tsv
 	@mkdir -p $(@D) $(SI)/logs
 	@echo "xbar_plane_si: change list"
@@ -25,6 +31,7 @@ $(SI_CHANGE_DIR)/change.json: flow/si_change_list.py flow/si_query.tcl $(ECO)/6_
 	@python3 -B flow/si_change_list.py --estimate $(ECO_DIR)/reports/crosstalk --nets $(@D)/nets.tsv \
 	    --over-tiles $(@D)/over_tiles.tsv --segments $(@D)/channel_tracks.segments.tsv --tracks $(@D)/channel_tracks.rpt \
 	    --spef $(OWN_BUILD)/signoff/xbar_plane_eco/parasitics/SS.spef --tile-netlist $(TILE_OUT)/xbar_tile.v \
+	    --stage-delta $(SI_STAGE_DELTA) --resize-delta $(SI_RESIZE_DELTA) --reserve $(SI_TRACK_RESERVE) \
 	    --out $@.new --tcl $(@D)/si_change.tcl --frozen $(@D)/xbar_plane_si.frozen.toml > $(SI)/logs/change_list.log 2>&1 \
 	    || { cat $(SI)/logs/change_list.log; exit 1; }
 	@mv $@.new $@

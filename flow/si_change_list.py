@@ -144,7 +144,8 @@ def main():
     parser.add_argument("--out", required=True, help="the change list, as JSON")
     parser.add_argument("--tcl", required=True, help="the change list for the layout stages")
     parser.add_argument("--frozen", required=True, help="the frozen table's exceptions")
-    parser.add_argument("--stage-delta", type=float, default=10.0, help="ps, the least setup stage delta of a listed net")
+    parser.add_argument("--stage-delta", type=float, default=60.0, help="ps, the least setup stage delta of a respaced net")
+    parser.add_argument("--resize-delta", type=float, default=10.0, help="ps, the least setup stage delta of a resized driver's net")
     parser.add_argument("--reserve", type=float, default=0.25, help="share of each bin's free tracks kept free")
     parser.add_argument("--neighbour-share", type=float, default=0.10)
     parser.add_argument("--near-rows", type=int, default=1)
@@ -174,9 +175,12 @@ def main():
         for row in stages:
             if row["kind"] == "setup" and row["class"] in ("spine", "credit"):
                 stage_delta[row["net"]] = max(stage_delta[row["net"]], float(row["delta"]))
-    listed = sorted((net for net, delta in stage_delta.items()
-                     if delta >= arguments.stage_delta and net in net_info),
-                    key=lambda net: (-stage_delta[net], net))
+    def listed_at(least):
+        return sorted((net for net, delta in stage_delta.items() if delta >= least and net in net_info),
+                      key=lambda net: (-stage_delta[net], net))
+
+    listed = listed_at(arguments.stage_delta)
+    listed_for_cells = listed_at(arguments.resize_delta)
 
     # WIRES
     # A double-spaced wire takes one more track of its layer in every bin that
@@ -209,7 +213,7 @@ def main():
     # rows of its chain's source, so that no near tap gets earlier.
     resize = []
     near_taps = []
-    for net in listed:
+    for net in listed_for_cells:
         info = net_info[net]
         taps = [int(tap) for tap in info["taps"].split(",") if tap]
         source = source_row.get(net, int(info["driver_row"] or 0))
@@ -257,7 +261,9 @@ def main():
     derivation = {
         "setup endpoints below 0 at SS": len(setup_failing),
         "hold endpoints below 0": len(hold_worst),
-        "listed nets (setup stage delta at least %.0f ps)" % arguments.stage_delta: len(listed),
+        "listed nets for the spacing rule (setup stage delta at least %.0f ps)" % arguments.stage_delta: len(listed),
+        "listed nets for larger drivers (setup stage delta at least %.0f ps)" % arguments.resize_delta:
+            len(listed_for_cells),
         "nets that take the spacing rule": len(wires),
         "listed nets left to the cell step (no tracks)": len(to_cells),
         "nets off M7 over the tiles": len(over_tiles),

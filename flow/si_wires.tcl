@@ -9,9 +9,15 @@ set route_options [list -bottom_routing_layer [lindex $signal_layers 0] -top_rou
     -verbose 1]
 
 # SPACING RULE
-# The listed spine nets take twice the layers' spacing from their neighbours,
-# which halves most of their coupling on their own layer.
-create_ndr -name $si_spacing_rule -spacing [list [join $signal_layers :] *$si_spacing_factor]
+# The listed spine nets take twice the spacing from their neighbours on the
+# channel's vertical layers, which halves most of their coupling there. Their
+# jogs and pin escapes on the other layers keep the default rule, because a
+# first run with the rule on every layer left 72,819 violations.
+set spacing {}
+foreach layer $si_spacing_layers {
+    lappend spacing $layer *$si_spacing_factor
+}
+create_ndr -name $si_spacing_rule -spacing $spacing
 foreach name $si_wires {
     set net [find_net $name]
     assign_ndr -ndr $si_spacing_rule -net [$net getName]

@@ -8,6 +8,7 @@ set si_tile_pitch 100.0              ;# um, tile t in row t
 # WIRES
 set si_spacing_rule si_double_spacing
 set si_spacing_factor 2
+set si_spacing_layers {M3 M5 M7}   ;# the channel's vertical layers
 set si_over_tile_top_layer M6
 
 # CELLS

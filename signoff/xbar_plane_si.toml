@@ -151,12 +151,14 @@ reason = "the exceptions, which the change list gives, are the listed spine driv
 
 # GOALS OF THE ECO
 # From the change list, derived from the crosstalk check on the start before
-# the first ECO run (eco/si_change.json): 268 delay cells at 261 hold pins
-# (two where the miss is over 20 ps) and a pad for each of the 525 near taps
-# of listed nets, 3,067 listed drivers made larger, each of which may move to
-# fit, no cell removed, and the nets routed again: 3,735 respaced, 72 taken
+# the ECO's runs (eco/si_change.json): 268 delay cells at 261 hold pins (two
+# where the miss is over 20 ps) and a pad for each of the 525 near taps of
+# listed nets, 3,067 listed drivers made larger, each of which may move to
+# fit, no cell removed, and the nets routed again: 1,212 respaced, 72 taken
 # off M7 over the tiles, two for each resized driver, delay cell and pad, and
-# 416 coupling neighbours.
+# 204 coupling neighbours. A first list, with the spacing rule on 3,735 nets
+# and on every layer, did not route (run X3) and was derived again before any
+# run reached the cell step; its goals were higher in every figure.
 [[goal]]
 figure = "cells_added"
 max = 793
@@ -175,4 +177,4 @@ max = 3067
 
 [[goal]]
 figure = "nets_rerouted"
-max = 11943
+max = 9208

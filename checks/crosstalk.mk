@@ -10,7 +10,8 @@ CROSSTALK_MODES := func shift
 CROSSTALK_CORNERS := slow typical fast
 CROSSTALK_TILE_SIGNOFF ?= $(OWN_BUILD)/signoff/xbar_tile
 
-# Arguments: build folder, top netlist, top sign-off folder, settings, report folder.
+# Arguments: build folder, top netlist, top sign-off folder, settings, report
+# folder, and the database of the noise cure trial.
 define crosstalk_check
 @mkdir -p $(5) $(1)/logs
 @rm -f $(5)/*
@@ -50,17 +51,33 @@ done; done; \
 for pid in $$pids; do wait $$pid || status=1; done; \
 test $$status -eq 0 || exit 1
 @SETTINGS=$(4) REPORT=$(5)/cures.rpt CROSSTALK_HOOKS=$(CROSSTALK_HOOKS) TILE_LIB=$(TILE_OUT)/xbar_tile.slow.lib \
-    DB=$(1)/6_1_finish.odb TOP_SPEF=$(3)/parasitics/SS.spef $(PNR) -exit -no_init -no_splash -threads $(THREADS) \
+    DB=$(6) TOP_SPEF=$(3)/parasitics/SS.spef $(PNR) -exit -no_init -no_splash -threads $(THREADS) \
     checks/crosstalk_cures.tcl > $(1)/logs/crosstalk_cures.log 2>&1 \
     || { echo "crosstalk: the noise cure trial failed"; tail -n 5 $(1)/logs/crosstalk_cures.log; exit 1; }
-@python3 -B checks/crosstalk_judge.py --dir $(5) --signoff $(3) --tile-signoff $(CROSSTALK_TILE_SIGNOFF) \
+@python3 -B checks/crosstalk_judge.py --dir $(5) $(if $(7),--no-signoff,--signoff $(3)) --tile-signoff $(CROSSTALK_TILE_SIGNOFF) \
     --report $(5)/crosstalk.rpt.new --worst $(5)/judged.tsv; \
     status=$$?; test -f $(5)/crosstalk.rpt.new && mv $(5)/crosstalk.rpt.new $(5)/crosstalk.rpt; exit $$status
 endef
 
 .PHONY: crosstalk-eco test-crosstalk-fails
 crosstalk-eco: $(ECO_DIR)/6_1_finish.v
-	$(call crosstalk_check,$(ECO_DIR),$(ECO_DIR)/6_1_finish.v,$(OWN_BUILD)/signoff/xbar_plane_eco,$(ECO_CHECK_SETTINGS),$(ECO_DIR)/reports/crosstalk)
+	$(call crosstalk_check,$(ECO_DIR),$(ECO_DIR)/6_1_finish.v,$(OWN_BUILD)/signoff/xbar_plane_eco,$(ECO_CHECK_SETTINGS),$(ECO_DIR)/reports/crosstalk,$(ECO_DIR)/6_1_finish.odb)
+
+# The crosstalk ECO's check on its final layout, after its sign-off, and an
+# estimate on one of its stages (CROSSTALK_STAGE) on the stage's own
+# extraction, with no sign-off to compare.
+SI_DIR ?= $(OWN_BUILD)/xbar_plane_si
+SI_CHECK_SETTINGS ?= flow/xbar_plane_si.cfg.tcl
+CROSSTALK_STAGE ?= 8_1_si_wires
+CROSSTALK_STAGE_NETLIST ?= $(SI_DIR)/$(CROSSTALK_STAGE).v
+.PHONY: crosstalk-si crosstalk-si-stage
+crosstalk-si: $(SI_DIR)/6_1_finish.v
+	$(call crosstalk_check,$(SI_DIR),$(SI_DIR)/6_1_finish.v,$(OWN_BUILD)/signoff/xbar_plane_si,$(SI_CHECK_SETTINGS),$(SI_DIR)/reports/crosstalk,$(SI_DIR)/6_1_finish.odb)
+
+crosstalk-si-stage:
+	@mkdir -p $(SI_DIR)/estimate/$(CROSSTALK_STAGE)/parasitics
+	@for corner in SS TT FF; do ln -sf $(abspath $(SI_DIR)/$(CROSSTALK_STAGE).spef) $(SI_DIR)/estimate/$(CROSSTALK_STAGE)/parasitics/$$corner.spef; done
+	$(call crosstalk_check,$(SI_DIR),$(CROSSTALK_STAGE_NETLIST),$(SI_DIR)/estimate/$(CROSSTALK_STAGE),$(SI_CHECK_SETTINGS),$(SI_DIR)/estimate/$(CROSSTALK_STAGE)/report,$(SI_DIR)/$(CROSSTALK_STAGE).odb,stage)
 
 # The judgement must fail on a difference of more than its tolerance between
 # the run with the terms off and the flat check, and on a flat report that it

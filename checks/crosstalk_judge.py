@@ -128,7 +128,8 @@ def read_clock_lines(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True, help="folder of the crosstalk and flat reports")
-    parser.add_argument("--signoff", required=True, help="the sign-off's folder of the plane's level")
+    parser.add_argument("--signoff", help="the sign-off's folder of the plane's level")
+    parser.add_argument("--no-signoff", action="store_true", help="an estimate on a layout stage, with no sign-off")
     parser.add_argument("--tile-signoff", required=True, help="the sign-off's folder of the tile")
     parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--modes", default="func shift")
@@ -139,6 +140,10 @@ def main():
 
     lines = []
     failed = False
+    if arguments.no_signoff:
+        lines.append("INFO an estimate on a layout stage: no sign-off slack is taken")
+    elif not arguments.signoff:
+        parser.error("--signoff or --no-signoff is needed")
 
     def verdict(passed, text):
         nonlocal failed
@@ -156,8 +161,10 @@ def main():
                 flat = read_flat(f"{base}.flat.endpoints")
                 router_flat = read_flat(f"{base}.router_flat.endpoints")
                 crosstalk = read_crosstalk(f"{base}.endpoints")
-                signoff = {}
+                signoff = {"setup": {}, "hold": {}}
                 for kind, report in (("setup", "setup.rpt"), ("hold", "hold.rpt")):
+                    if arguments.no_signoff:
+                        continue
                     folder = f"timing/{mode}/{CORNERS[corner]}/{report}"
                     top = read_signoff(f"{arguments.signoff}/{folder}", 1000.0, [""])
                     tile = read_signoff(f"{arguments.tile_signoff}/{folder}", 1000.0, tile_prefixes)

@@ -98,16 +98,18 @@ start = "$build/xbar_tile/6_1_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # GOALS OF THE ECO
-# One delay cell a hop, two in all, within the tile's share of four. Each
-# cell touches two nets: the hop's net, which now ends at the cell's input,
-# and the cell's own net to the scan input. The incremental routes keep to
-# the global-routing cells (0.57 um square) that these nets span, 3 by 4
-# around the first hop and 3 by 5 around the second. In the start these hold
-# 79 and 87 signal nets, 154 together with the two hops' nets among them, so
-# with the two new nets at most 156 nets are routed again.
+# One delay cell a hop, six in all, within the tile's share of six (48 in the
+# plane). Each cell touches two nets: the hop's net, which now ends at the
+# cell's input, and the cell's own net to the scan input. The incremental
+# routes keep to the global-routing cells (0.57 um square) that these nets
+# span; around the first two hops these hold 79 and 87 signal nets, so each
+# hop is given 87 and its two nets, 534 in all. A first list of two hops,
+# with goals of 4 cells and 156 nets, missed four hops that the plane's
+# change list names; the goals were derived again from the whole list before
+# the run of record (run T8).
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 6
 
 [[goal]]
 figure = "cells_removed"
@@ -123,4 +125,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 156
+max = 534

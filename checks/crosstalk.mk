@@ -9,6 +9,7 @@ CROSSTALK_ENDPOINTS ?= 1000
 CROSSTALK_MODES := func shift
 CROSSTALK_CORNERS := slow typical fast
 CROSSTALK_TILE_SIGNOFF ?= $(OWN_BUILD)/signoff/xbar_tile
+CROSSTALK_TILE_OUT ?= $(TILE_OUT)
 
 # Arguments: build folder, top netlist, top sign-off folder, settings, report
 # folder, and the database of the noise cure trial.
@@ -22,14 +23,14 @@ for mode in $(CROSSTALK_MODES); do for corner in $(CROSSTALK_CORNERS); do \
         test -s $$file || { echo "crosstalk: $$file is missing"; exit 1; }; \
     done; \
     { SETTINGS=$(4) TOP_NETLIST=$(2) TOP_SPEF=$(3)/parasitics/$$spef.spef \
-        TILE_NETLIST=$(TILE_OUT)/xbar_tile.v TILE_SPEF=$(CROSSTALK_TILE_SIGNOFF)/parasitics/$$spef.spef \
+        TILE_NETLIST=$(CROSSTALK_TILE_OUT)/xbar_tile.v TILE_SPEF=$(CROSSTALK_TILE_SIGNOFF)/parasitics/$$spef.spef \
         MODE=$$mode CORNER=$$corner ENDPOINTS=$(CROSSTALK_ENDPOINTS) REPORT=$(5)/$$mode.$$corner.flat \
         $(STA) -no_init -no_splash -threads 2 -exit checks/hierarchy_timing.tcl \
         > $(1)/logs/crosstalk_flat.$$mode.$$corner.log 2>&1; \
       test -s $(5)/$$mode.$$corner.flat.endpoints \
         || { echo "crosstalk: the flat check wrote no endpoints for $$mode at $$corner"; exit 1; }; \
       SETTINGS=$(4) TOP_NETLIST=$(2) TOP_SPEF=$(3)/parasitics/$$spef.spef \
-        TILE_NETLIST=$(TILE_OUT)/xbar_tile.v TILE_SPEF=$(CROSSTALK_TILE_SIGNOFF)/parasitics/$$spef.spef \
+        TILE_NETLIST=$(CROSSTALK_TILE_OUT)/xbar_tile.v TILE_SPEF=$(CROSSTALK_TILE_SIGNOFF)/parasitics/$$spef.spef \
         MODE=$$mode CORNER=$$corner ENDPOINTS=$(CROSSTALK_ENDPOINTS) REPORT=$(5)/$$mode.$$corner.router_flat \
         SDC=$(5)/$$mode.$$corner.flat.sdc \
         $(PNR) -exit -no_init -no_splash -threads 2 checks/hierarchy_timing.tcl \
@@ -37,7 +38,7 @@ for mode in $(CROSSTALK_MODES); do for corner in $(CROSSTALK_CORNERS); do \
       test -s $(5)/$$mode.$$corner.router_flat.endpoints \
         || { echo "crosstalk: the flat check in the router wrote no endpoints for $$mode at $$corner"; exit 1; }; \
       SETTINGS=$(4) TOP_NETLIST=$(2) TOP_SPEF=$(3)/parasitics/$$spef.spef \
-        TILE_NETLIST=$(TILE_OUT)/xbar_tile.v TILE_SPEF=$(CROSSTALK_TILE_SIGNOFF)/parasitics/$$spef.spef \
+        TILE_NETLIST=$(CROSSTALK_TILE_OUT)/xbar_tile.v TILE_SPEF=$(CROSSTALK_TILE_SIGNOFF)/parasitics/$$spef.spef \
         MODE=$$mode CORNER=$$corner ENDPOINTS=$(CROSSTALK_ENDPOINTS) REPORT=$(5)/$$mode.$$corner \
         SDC=$(5)/$$mode.$$corner.flat.sdc CROSSTALK_HOOKS=$(CROSSTALK_HOOKS) \
         ENDPOINT_LISTS="$(5)/$$mode.$$corner.flat.endpoints $(5)/$$mode.$$corner.router_flat.endpoints" \
@@ -50,7 +51,7 @@ for mode in $(CROSSTALK_MODES); do for corner in $(CROSSTALK_CORNERS); do \
 done; done; \
 for pid in $$pids; do wait $$pid || status=1; done; \
 test $$status -eq 0 || exit 1
-@SETTINGS=$(4) REPORT=$(5)/cures.rpt CROSSTALK_HOOKS=$(CROSSTALK_HOOKS) TILE_LIB=$(TILE_OUT)/xbar_tile.slow.lib \
+@SETTINGS=$(4) REPORT=$(5)/cures.rpt CROSSTALK_HOOKS=$(CROSSTALK_HOOKS) TILE_LIB=$(CROSSTALK_TILE_OUT)/xbar_tile.slow.lib \
     DB=$(6) TOP_SPEF=$(3)/parasitics/SS.spef $(PNR) -exit -no_init -no_splash -threads $(THREADS) \
     checks/crosstalk_cures.tcl > $(1)/logs/crosstalk_cures.log 2>&1 \
     || { echo "crosstalk: the noise cure trial failed"; tail -n 5 $(1)/logs/crosstalk_cures.log; exit 1; }

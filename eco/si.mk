@@ -9,7 +9,7 @@ SI_CHANGE_LIST := eco/si_change.tcl
 SI_TILE_VIEWS_DIR ?= $(TILE_VIEWS_DIR)
 SI_TILE_VIEWS = $(SI_TILE_VIEWS_DIR)/xbar_tile.lef $(foreach corner,$(TILE_CORNERS),$(SI_TILE_VIEWS_DIR)/xbar_tile.$(corner).lib)
 SI_ENV = DESIGN=xbar_plane SETTINGS=flow/xbar_plane_si.cfg.tcl BUILD_DIR=$(SI) ECO_HOOKS=$(ECO_HOOKS) \
-    TILE_VIEWS_DIR=$(SI_TILE_VIEWS_DIR) CHANGE_LIST=$(SI_CHANGE_LIST)
+    TILE_VIEWS_DIR=$(SI_TILE_VIEWS_DIR) CHANGE_LIST=$(SI_CHANGE_LIST) PAD_LIST=$(SI)/pads.tcl
 SI_LEFS = $(call cfg,xbar_plane,tech_lef) $(call cfg,xbar_plane,cell_lefs) $(call cfg,xbar_plane,sram_lef) $(SI_TILE_VIEWS_DIR)/xbar_tile.lef
 
 # CHANGE LIST
@@ -68,7 +68,24 @@ endef
 
 $(eval $(call si_stage,8_1_si_wires,si_wires,$(SI)/8_0_si_start.odb))
 $(eval $(call si_stage,8_2_si_cells,si_cells,$(SI)/8_1_si_wires.odb))
-$(eval $(call si_stage,6_1_finish,si_finish,$(SI)/8_2_si_cells.odb))
+$(eval $(call si_stage,8_3_si_pads,si_pads,$(SI)/8_2_si_cells.odb $(SI)/pads.tcl))
+$(eval $(call si_stage,6_1_finish,si_finish,$(SI)/8_3_si_pads.odb))
+
+# PADS
+# The crosstalk check on the cell stage's own extraction names the hold pins
+# that still miss, the near taps of the larger drivers among them. Its
+# verdict is recorded, not a gate: it fails while setup misses, and only a
+# check that wrote no judgement stops the build.
+SI_PAD_LIMIT := 525
+$(SI)/pads.tcl: $(SI)/8_2_si_cells.odb flow/si_pads.py flow/si_change_list.py
+	@$(MAKE) --no-print-directory crosstalk-si-stage CROSSTALK_STAGE=8_2_si_cells \
+	    > $(SI)/logs/estimate.8_2_si_cells.log 2>&1 \
+	    || test -s $(SI)/estimate/8_2_si_cells/report/judged.tsv \
+	    || { tail -n 20 $(SI)/logs/estimate.8_2_si_cells.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(SI)/estimate/8_2_si_cells/report/crosstalk.rpt | grep -v 'against flat'
+	@python3 -B flow/si_pads.py --judged $(SI)/estimate/8_2_si_cells/report/judged.tsv \
+	    --tile-netlist $(CROSSTALK_TILE_OUT)/xbar_tile.v --limit $(SI_PAD_LIMIT) --tcl $@.new
+	@mv $@.new $@
 
 # LAYOUT AND HAND-OFF VIEWS
 $(SI)/gds.inputs: FORCE $(SI_TILE_VIEWS)
@@ -122,9 +139,10 @@ $(SI)/equiv.proved: $(SI)/equiv.inputs $(SI)/6_1_finish.odb
 	@tail -n 1 $(SI)/logs/equiv.log > $@
 	@cat $@
 
-.PHONY: wires-si cells-si finish-si handoff-si equiv-si
+.PHONY: wires-si cells-si pads-si finish-si handoff-si equiv-si
 wires-si: ; @$(MAKE) --no-print-directory $(SI)/8_1_si_wires.odb
 cells-si: ; @$(MAKE) --no-print-directory $(SI)/8_2_si_cells.odb
+pads-si: ; @$(MAKE) --no-print-directory $(SI)/8_3_si_pads.odb
 finish-si: ; @$(MAKE) --no-print-directory $(SI)/6_1_finish.odb
 handoff-si: ; @$(MAKE) --no-print-directory $(SI)/out/handoff.done
 equiv-si: ; @$(MAKE) --no-print-directory $(SI)/equiv.proved

@@ -78,4 +78,4 @@ close $file
 set file [open $build_dir/8_2_si_cells.nets.txt w]
 puts $file [dict keys $eco_nets]
 close $file
-save_stage 8_2_si_cells def
+save_stage 8_2_si_cells def verilog

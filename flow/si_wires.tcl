@@ -8,20 +8,31 @@ set_thread_count $route_threads
 set route_options [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
     -verbose 1]
 
-# SPACING RULE
+# SPACING RULE OR UPPER LAYERS
 # The listed spine nets take twice the spacing from their neighbours on the
-# channel's vertical layers, which halves most of their coupling there. Their
-# jogs and pin escapes on the other layers keep the default rule, because a
-# first run with the rule on every layer left 72,819 violations.
-set spacing {}
-foreach layer $si_spacing_layers {
-    lappend spacing $layer *$si_spacing_factor
+# channel's vertical layers, or keep to the upper layers, whose wider pitch
+# and thicker metal give them less coupling and resistance than M3. Their
+# jogs and pin escapes keep the default rule, because a first run with the
+# rule on every layer left 72,819 violations.
+if {$si_wire_fix eq "spacing"} {
+    set spacing {}
+    foreach layer $si_spacing_layers {
+        lappend spacing $layer *$si_spacing_factor
+    }
+    create_ndr -name $si_spacing_rule -spacing $spacing
 }
-create_ndr -name $si_spacing_rule -spacing $spacing
-foreach name $si_wires {
+set upper {}
+foreach name [expr {$si_wire_fix eq "none" ? {} : $si_wires}] {
     set net [find_net $name]
-    assign_ndr -ndr $si_spacing_rule -net [$net getName]
+    if {$si_wire_fix eq "spacing"} {
+        assign_ndr -ndr $si_spacing_rule -net [$net getName]
+    } else {
+        lappend upper [get_nets [plain_name [$net getName]]]
+    }
     mark_net $net
+}
+if {[llength $upper]} {
+    set_net_routing -layers $si_upper_layers $upper
 }
 
 # OFF M7 OVER THE TILES

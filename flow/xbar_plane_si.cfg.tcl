@@ -6,6 +6,11 @@ set si_start_dir $build_root/xbar_plane_eco
 set si_tile_pitch 100.0              ;# um, tile t in row t
 
 # WIRES
+# Both fixes of the listed nets, the spacing rule and the upper layers, routed
+# at the cost of longer wires, which slowed the spine more than they gained
+# (run X3), so the listed nets keep their wires: none, spacing or layers.
+set si_wire_fix none
+set si_upper_layers M4-M7
 set si_spacing_rule si_double_spacing
 set si_spacing_factor 2
 set si_spacing_layers {M3 M5 M7}   ;# the channel's vertical layers

@@ -188,6 +188,15 @@ module xbar_tb;
     end
   end
 
+  // The delay to the first edge is rounded to the 1 ps time precision, so the phase is rounded the
+  // same way. Where the delay rounds down, the edge arithmetic would otherwise take every edge for
+  // the one before it.
+  function automatic realtime draw_pclk_phase();
+    realtime phase = 0.5 * clk_period + clk_period * (0.35 + 0.3 * real'($urandom_range(1000)) / 1000.0);
+    void'($value$plusargs("pclk_phase_ns=%f", phase));
+    return $floor(phase * 1000.0 + 0.5) / 1000.0;
+  endfunction
+
   // PCLK EDGE ARITHMETIC
   function automatic longint pclk_index(realtime at);
     return longint'($floor((at - pclk_phase) / PCLK_PERIOD + 1.0e-6));
@@ -276,6 +285,10 @@ module xbar_tb;
   always @(posedge pclk) begin
     if (!presetn && reset_seen && pready !== 1'b0) begin
       fail($sformatf("pready is %b while presetn is low", pready));
+    end
+    if (pclk_edge_after($realtime, 0) < $realtime - 0.0005 || pclk_edge_after($realtime, 0) > $realtime + 0.0005) begin
+      fail($sformatf("bench: pclk edge at %0.4f ns, which the edge arithmetic puts at %0.4f ns", $realtime,
+                     pclk_edge_after($realtime, 0)));
     end
   end
 
@@ -2143,8 +2156,7 @@ module xbar_tb;
     debug = $test$plusargs("debug");
     void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", clk_period));
-    pclk_phase = 0.5 * clk_period + clk_period * (0.35 + 0.3 * real'($urandom_range(1000)) / 1000.0);
-    void'($value$plusargs("pclk_phase_ns=%f", pclk_phase));
+    pclk_phase = draw_pclk_phase();
     $display("test %s seed %0d: clk period %0.3f ns, first pclk edge at %0.3f ns", test_name, seed, clk_period,
              pclk_phase);
     model = new();

@@ -454,7 +454,7 @@ diff -ruN a/tb/xbar_ref_model.sv b/tb/xbar_ref_model.sv
 diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 --- a/tb/xbar_tb.sv	2026-12-24 21:11:49.633926561 +0000
 +++ b/tb/xbar_tb.sv	2026-12-25 00:30:25.422853865 +0000
-@@ -118,6 +118,8 @@
+@@ -123,6 +123,8 @@
    longint pulse_first [PORTS] = '{default: 0};
    longint pulse_last [PORTS] = '{default: 0};
    bit pulse_gap [PORTS] = '{default: 0};
@@ -463,7 +463,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
  
    // Egress monitor
    bit out_busy [PORTS] = '{default: 0};
-@@ -241,6 +243,7 @@
+@@ -252,6 +254,7 @@
        end
      end else begin
        core_rise_time = $realtime;
@@ -471,7 +471,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        if (presetn) begin
          reset_released();
        end
-@@ -257,6 +260,8 @@
+@@ -268,6 +271,8 @@
        release_time = -1;
        pending_clear_seen = 0;
        model.enable_reg = 8'hFF;
@@ -480,7 +480,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        model.disarm_all();
        credit_allowed = 8'hFF;
      end else begin
-@@ -348,6 +353,9 @@
+@@ -359,6 +364,9 @@
          end
          model.credit_pulse(i);
          linecard[i].credit(cycle);
@@ -490,7 +490,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
          if (pulse_count[i] == 0) begin
            pulse_first[i] = cycle;
          end else if (pulse_count[i] < CELL_SLOTS && cycle != pulse_last[i] + 1) begin
-@@ -639,6 +647,8 @@
+@@ -655,6 +663,8 @@
      if (bound_checks) begin
        $display("reservations: %0d taken, a head at the limit waited at most %0d cycles behind %0d other inputs' reservations, %0d cycles in all, %0d waits reached the limit in the cycle of their grant",
                 reservations_taken, wait_behind_worst, reservations_ahead_worst, wait_behind_limit, limit_at_grant);
@@ -499,7 +499,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        if (loop_shortest >= 0) begin
          $display("credit loop: %0d cycles at the shortest from a freed slot to beat 0 of the next cell written into it",
                   loop_shortest);
-@@ -711,6 +721,12 @@
+@@ -727,6 +737,12 @@
      if (addr == ADDR_STATUS && data[1] === 1'b0 && release_time >= 0 && release_time < apb.first_time) begin
        pending_clear_seen = 1;
      end
@@ -512,7 +512,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    task automatic apb_write(input logic [11:0] addr, input logic [31:0] value, input logic [3:0] strobes,
-@@ -719,17 +735,23 @@
+@@ -735,17 +751,23 @@
      bit core_write = model.core_side(addr);
      bit [7:0] old_enable = model.enable_reg;
      bit [7:0] new_enable = strobes[0] ? value[7:0] : old_enable;
@@ -536,7 +536,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      if (apb.abandoned || apb.first_apb_resets != apb.complete_apb_resets) begin
        if (addr == ADDR_SNAPSHOT) begin
          model.snapshot_lost();
-@@ -781,11 +803,18 @@
+@@ -797,11 +819,18 @@
        end
      end
  
@@ -556,7 +556,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
          end
          credit_allowed = model.enable_reg;
        end
-@@ -798,7 +827,15 @@
+@@ -814,7 +843,15 @@
  
    task automatic set_enable(bit [7:0] value);
      logic error;
@@ -573,7 +573,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    task automatic snapshot();
-@@ -1174,6 +1211,9 @@
+@@ -1190,6 +1227,9 @@
      idle_credit_check();
      idle_snapshot();
  
@@ -583,7 +583,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      // cells without credit into a congested output until the input's SRAM overflows
      target = $urandom_range(PORTS - 1);
      hot = $urandom_range(PORTS - 1);
-@@ -1229,6 +1269,7 @@
+@@ -1245,6 +1285,7 @@
    task automatic test_enable();
      int hot = $urandom_range(PORTS - 1);
      int target;
@@ -591,7 +591,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      int owed;
      logic [31:0] data;
  
-@@ -1312,6 +1353,427 @@
+@@ -1328,6 +1369,427 @@
        idle_credit_check();
      end
      idle_snapshot();
@@ -1019,7 +1019,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    // RESETS
-@@ -1360,7 +1822,7 @@
+@@ -1376,7 +1838,7 @@
    task automatic first_access_after(bit apb_side, output bit wrote);
      logic [31:0] data;
      logic error;
@@ -1028,7 +1028,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      wrote = 0;
      if (apb_side) begin
        wait (presetn === 1'b1);
-@@ -1371,10 +1833,14 @@
+@@ -1387,10 +1849,14 @@
      case (choice)
        0: apb_read(ADDR_INPUT_ENABLE, data);
        1: apb_read(ADDR_STATUS, data);
@@ -1044,7 +1044,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      endcase
    endtask
  
-@@ -1403,6 +1869,7 @@
+@@ -1419,6 +1885,7 @@
        core = kind != 1;
        apb_side = kind != 0;
        set_turnaround(1, 16);
@@ -1052,7 +1052,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        start_traffic(6 + $urandom_range(10));
        wait_cycles(40 + $urandom_range(200));
        model.disarm_all();
-@@ -1458,12 +1925,14 @@
+@@ -1474,12 +1941,14 @@
        if (model.enable_reg != 8'hFF) begin
          set_enable(8'hFF);
        end
@@ -1068,7 +1068,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
  
      // rst_n during each beat of a cell
      for (int position = 0; position < BEATS; position++) begin
-@@ -1489,6 +1958,7 @@
+@@ -1505,6 +1974,7 @@
    // RESETS ACROSS A CLOCK CROSSING
    task automatic crossing_case(int kind, bit snapshot_write, int offset);
      bit [7:0] target = 8'($urandom()) & ~(8'h01 << $urandom_range(PORTS - 1));
@@ -1076,7 +1076,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      int probe_input = $urandom_range(PORTS - 1);
      int probe_output = $urandom_range(PORTS - 1);
      bit [7:0] previous;
-@@ -1496,6 +1966,7 @@
+@@ -1512,6 +1982,7 @@
      logic error;
  
      if (snapshot_write) begin
@@ -1084,7 +1084,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        snapshot();
        read_register(ADDR_ERROR);
        read_register(ADDR_ACCEPTED + 12'(4 * probe_input));
-@@ -1513,7 +1984,7 @@
+@@ -1529,7 +2000,7 @@
          if (snapshot_write) begin
            apb_write(ADDR_SNAPSHOT, $urandom(), 4'($urandom()), error);
          end else begin
@@ -1093,7 +1093,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
          end
          abandoned = apb.abandoned;
        end
-@@ -1545,7 +2016,7 @@
+@@ -1561,7 +2032,7 @@
        read_register(ADDR_ACCEPTED + 12'(4 * probe_input));
        read_register(ADDR_SENT + 12'(4 * probe_output));
      end else if (abandoned) begin
@@ -1102,7 +1102,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        read_register(ADDR_INPUT_ENABLE);
      end
  
-@@ -1553,6 +2024,7 @@
+@@ -1569,6 +2040,7 @@
        enable_all_and_check();
      end
      idle_credit_check();
@@ -1110,7 +1110,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    // An input enabled again pays exactly what it owes, on consecutive cycles
-@@ -1588,6 +2060,7 @@
+@@ -1604,6 +2076,7 @@
      span[1] = int'(apb.complete_cycle - apb.first_cycle) + 16;
      read_snapshot();
      $display("crossing: configuration write %0d cycles, snapshot %0d cycles", span[0] - 16, span[1] - 16);
@@ -1118,7 +1118,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
  
      for (int transfer = 0; transfer < 2; transfer++) begin
        for (int kind = 0; kind < 3; kind++) begin
-@@ -1828,6 +2301,7 @@
+@@ -1844,6 +2317,7 @@
    endtask
  
    task automatic test_apb();
@@ -1126,7 +1126,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      logic [31:0] data;
      logic [31:0] first;
      logic error;
-@@ -1908,6 +2382,25 @@
+@@ -1924,6 +2398,25 @@
        idle_credit_check();
      end
  
@@ -1152,7 +1152,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      // counters survive a snapshot and sticky errors clear
      for (int i = 0; i < PORTS; i++) begin
        xbar_cell item;
-@@ -2167,9 +2660,11 @@
+@@ -2208,9 +2701,11 @@
      // Cycle limits per run, about twice what each needs
      case (test_name)
        "sustained": watchdog_cycles = 30000;

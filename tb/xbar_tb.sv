@@ -15,7 +15,9 @@ module xbar_tb;
 
   // CLOCKS AND RESETS
   realtime clk_period = 1.0;
-  realtime pclk_phase = 0.0;
+  realtime pclk_phase = 0.0;              // first rising edge of pclk, in absolute time
+  bit pclk_stop = 0;
+  bit pclk_stopped = 0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;                     // both resets are held from power-up
@@ -91,8 +93,11 @@ module xbar_tb;
   // BENCH STATE
   string test_name = "sustained";
   int unsigned seed = 1;
+  int unsigned seeds = 1;                 // seeds run one after another, from seed on
+  int unsigned first_seed = 1;
   bit debug = 0;
   longint watchdog_cycles = 60000;
+  longint test_start = 0;
   xbar_ref_model model;
   xbar_linecard linecard [PORTS];
 
@@ -179,22 +184,28 @@ module xbar_tb;
     end
   end
 
+  // Asked to stop, pclk stays low from the time of its next rising edge until the phase drawn next.
   initial begin
     wait (pclk_phase > 0.0);
-    #(pclk_phase - $realtime);
     forever begin
-      pclk = ~pclk;
-      #(PCLK_PERIOD / 2.0);
+      #(pclk_phase - $realtime);
+      pclk_stopped = 0;
+      while (!pclk_stop || pclk) begin
+        pclk = ~pclk;
+        #(PCLK_PERIOD / 2.0);
+      end
+      pclk_stopped = 1;
+      wait (!pclk_stop);
     end
   end
 
   // The delay to the first edge is rounded to the 1 ps time precision, so the phase is rounded the
   // same way. Where the delay rounds down, the edge arithmetic would otherwise take every edge for
   // the one before it.
-  function automatic realtime draw_pclk_phase();
+  function automatic realtime draw_pclk_phase(realtime start);
     realtime phase = 0.5 * clk_period + clk_period * (0.35 + 0.3 * real'($urandom_range(1000)) / 1000.0);
     void'($value$plusargs("pclk_phase_ns=%f", phase));
-    return $floor(phase * 1000.0 + 0.5) / 1000.0;
+    return $floor((start + phase) * 1000.0 + 0.5) / 1000.0;
   endfunction
 
   // PCLK EDGE ARITHMETIC
@@ -286,7 +297,7 @@ module xbar_tb;
     if (!presetn && reset_seen && pready !== 1'b0) begin
       fail($sformatf("pready is %b while presetn is low", pready));
     end
-    if (pclk_edge_after($realtime, 0) < $realtime - 0.0005 || pclk_edge_after($realtime, 0) > $realtime + 0.0005) begin
+    if (pclk_edge_after($realtime, 0) < $realtime - 0.0001 || pclk_edge_after($realtime, 0) > $realtime + 0.0001) begin
       fail($sformatf("bench: pclk edge at %0.4f ns, which the edge arithmetic puts at %0.4f ns", $realtime,
                      pclk_edge_after($realtime, 0)));
     end
@@ -315,7 +326,7 @@ module xbar_tb;
     drive_rx();
     model.tick();
 
-    if (cycle >= watchdog_cycles) begin
+    if (cycle - test_start >= watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       finish_run();
     end
@@ -634,8 +645,13 @@ module xbar_tb;
 
   // RUN END
   task automatic finish_run();
-    $display("test %s seed %0d: %0d cycles, %0d cells delivered, %0d errors", test_name, seed, cycle,
-             model.delivered, error_count);
+    if (seeds > 1) begin
+      $display("test %s seeds %0d to %0d: %0d cycles, %0d cells delivered, %0d errors", test_name,
+               first_seed, seed, cycle, model.delivered, error_count);
+    end else begin
+      $display("test %s seed %0d: %0d cycles, %0d cells delivered, %0d errors", test_name, seed, cycle,
+               model.delivered, error_count);
+    end
     if (bound_checks) begin
       $display("reservations: %0d taken, a head at the limit waited at most %0d cycles behind %0d other inputs' reservations, %0d cycles in all, %0d waits reached the limit in the cycle of their grant",
                reservations_taken, wait_behind_worst, reservations_ahead_worst, wait_behind_limit, limit_at_grant);
@@ -2150,13 +2166,38 @@ module xbar_tb;
     end
   endtask
 
+  // NEXT SEED
+  // Both resets are asserted and pclk stops, so that the next seed starts as at power-up, at a time
+  // on the clk grid and with a pclk phase of its own. The plane is idle at the end of every test.
+  task automatic next_seed();
+    realtime start;
+    $display("test %s seed %0d: ends at cycle %0d, %0d errors so far", test_name, seed, cycle, error_count);
+    align_clk();
+    model.disarm_all();
+    set_rst_n(1'b0);
+    set_presetn(1'b0);
+    pclk_stop = 1;
+    wait (pclk_stopped);
+    start = clk_period * $ceil($realtime / clk_period + 1.0);
+    #(start - $realtime);
+    garbage_in_reset = 0;
+    seed++;
+    void'($urandom(seed));
+    pclk_phase = draw_pclk_phase(start);
+    pclk_stop = 0;
+    $display("test %s seed %0d: clk period %0.3f ns, first pclk edge at %0.3f ns", test_name, seed, clk_period,
+             pclk_phase);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("seeds=%d", seeds));
+    first_seed = seed;
     debug = $test$plusargs("debug");
     void'($urandom(seed));
     void'($value$plusargs("period_ns=%f", clk_period));
-    pclk_phase = draw_pclk_phase();
+    pclk_phase = draw_pclk_phase(0.0);
     $display("test %s seed %0d: clk period %0.3f ns, first pclk edge at %0.3f ns", test_name, seed, clk_period,
              pclk_phase);
     model = new();
@@ -2175,22 +2216,31 @@ module xbar_tb;
       default:     watchdog_cycles = 20000;
     endcase
 
-    case (test_name)
-      "sustained": test_sustained(0);
-      "virus":     test_sustained(1);
-      "random":    test_random();
-      "payload":   test_payload();
-      "errors":    test_errors();
-      "enable":    test_enable();
-      "resets":    test_resets();
-      "crossing":  test_crossing();
-      "single":    test_single();
-      "hotspot":   test_hotspot();
-      "apb":       test_apb();
-      "starve":    test_starve();
-      "drops":     test_drops();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (seeds < 1) begin
+      fail($sformatf("bench: +seeds=%0d runs no test", seeds));
+    end
+    for (int pass = 0; pass < seeds; pass++) begin
+      if (pass > 0) begin
+        next_seed();
+      end
+      test_start = cycle;
+      case (test_name)
+        "sustained": test_sustained(0);
+        "virus":     test_sustained(1);
+        "random":    test_random();
+        "payload":   test_payload();
+        "errors":    test_errors();
+        "enable":    test_enable();
+        "resets":    test_resets();
+        "crossing":  test_crossing();
+        "single":    test_single();
+        "hotspot":   test_hotspot();
+        "apb":       test_apb();
+        "starve":    test_starve();
+        "drops":     test_drops();
+        default:     fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     finish_run();
   end
 

@@ -27,16 +27,16 @@ eco-sources: ; @$(MAKE) --no-print-directory $(ECO_SOURCES)/sources.done
 
 # PATCHED BENCH
 # The bench's own rules, run on the patched copies in a folder of their own.
-ECO_BENCH_RUNS = $(shell sed -n '/^xbar_tb$$/,/^$$/s/^+test=//p' $(ECO_SOURCES)/tb/runs.txt)
+ECO_BENCH_RUNS = $(call bench_runs,$(ECO_SOURCES)/tb/runs.txt,xbar_tb)
 ECO_BENCH_VARS = BENCH_DIR=$(ECO_SOURCES)/bench \
     BENCH_RTL="$(filter-out $(ECO_SOURCES)/rtl/xbar_pkg.sv,$(sort $(wildcard $(ECO_SOURCES)/rtl/*.sv))) models/fakeregfile_64x64.sv" \
     BENCH_TB="$(addprefix $(ECO_SOURCES)/tb/,xbar_tb_pkg.sv xbar_ref_model.sv xbar_linecard.sv xbar_apb_master.sv xbar_tb.sv)" \
     BENCH_CHECKS=$(ECO_SOURCES)/tb/xbar_plane_checks.sv PACKAGE=$(ECO_SOURCES)/rtl/xbar_pkg.sv \
-    BENCH_RUNS="$(ECO_BENCH_RUNS)" TILE_BENCH_RUNS=
+    BENCH_RUN_LIST=$(ECO_SOURCES)/tb/runs.txt BENCH_RUNS="$(ECO_BENCH_RUNS)" TILE_BENCH_RUNS=
 
-.PHONY: bench-eco bench-eco-verilator bench-eco-sim
+.PHONY: bench-eco bench-eco-verilator bench-eco-sim bench-eco-seeds
 bench-eco: bench-eco-verilator bench-eco-sim
-bench-eco-verilator bench-eco-sim: bench-eco-%: eco-sources
+bench-eco-verilator bench-eco-sim bench-eco-seeds: bench-eco-%: eco-sources
 	@$(MAKE) --no-print-directory bench-$* $(ECO_BENCH_VARS)
 
 # THE ECO'S BUILD

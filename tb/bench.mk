@@ -1,9 +1,23 @@
 # TESTBENCH RUNS
+# A run is one line of plusargs under its bench's top in runs.txt. Here it is one word, the line
+# without +test= and with its plusargs joined by + (resets+seeds=3), and its log is named after
+# it (resets-seeds3.log). Arguments of bench_runs: run list, top.
+bench_runs = $(shell sed -n '/^$(2)$$/,/^$$/{/^+test=/{s/^+test=//;s/ +/+/g;p}}' $(1))
+bench_lines = $(shell sed -n '/^$(2)$$/,/^$$/{/^$(2)$$/d;/./p}' $(1) | wc -l)
+run_args = args="+test=$$(echo $$run | sed 's/+/ +/g')"; name=$$(echo $$run | sed 's/+\([a-z_]*\)=/-\1/g')
+
 BENCH_DIR       ?= $(BUILD)/bench
 BENCH_PERIOD_NS ?= 1.0
-BENCH_RUNS      := $(shell sed -n '/^xbar_tb$$/,/^$$/s/^+test=//p' tb/runs.txt)
-TILE_BENCH_RUNS := $(shell sed -n '/^xbar_tile_tb$$/,/^$$/s/^+test=//p' tb/runs.txt)
+BENCH_RUN_LIST  ?= tb/runs.txt
+BENCH_RUNS      := $(call bench_runs,$(BENCH_RUN_LIST),xbar_tb)
+TILE_BENCH_RUNS := $(call bench_runs,tb/runs.txt,xbar_tile_tb)
 IPB2_RUNS       := sustained hotspot starve random
+
+# A line that the parsing above drops must stop the bench, not shorten it
+define check_run_list
+@test $(words $(BENCH_RUNS)) -eq $(call bench_lines,$(BENCH_RUN_LIST),xbar_tb) \
+  || { echo "$(BENCH_RUN_LIST): a run under xbar_tb does not start with +test="; exit 1; }
+endef
 
 # The simulator takes the kit's cell models and Verilator the bench's own
 BENCH_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -31,7 +45,7 @@ else \
 fi
 endef
 
-.PHONY: bench bench-verilator bench-sim bench-ipb2 bench-long
+.PHONY: bench bench-verilator bench-sim bench-ipb2 bench-long bench-seeds
 
 bench: bench-verilator bench-sim
 
@@ -62,29 +76,58 @@ $(BENCH_DIR)/vl-tile/obj/Vxbar_tile_tb: $(BENCH_DIR)/tile-vl.f
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module xbar_tile_tb -Mdir $(@D) -f $<
 
 bench-verilator: $(BENCH_DIR)/vl/obj/Vxbar_tb $(BENCH_DIR)/vl-tile/obj/Vxbar_tile_tb
+	$(check_run_list)
 	@rm -f $(BENCH_DIR)/vl/*.failed $(BENCH_DIR)/vl-tile/*.failed
 	@for run in $(BENCH_RUNS); do \
-	  $(call bench_run,$(BENCH_DIR)/vl/obj/Vxbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/vl/$$run.log); \
+	  $(run_args); \
+	  $(call bench_run,$(BENCH_DIR)/vl/obj/Vxbar_tb $$args +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/vl/$$name.log); \
 	done
 	@for run in $(TILE_BENCH_RUNS); do \
-	  $(call bench_run,$(BENCH_DIR)/vl-tile/obj/Vxbar_tile_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/vl-tile/$$run.log); \
+	  $(run_args); \
+	  $(call bench_run,$(BENCH_DIR)/vl-tile/obj/Vxbar_tile_tb $$args +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/vl-tile/$$name.log); \
 	done
 	@grep -h '^FIGURE' $(BENCH_DIR)/vl/sustained.log $(BENCH_DIR)/vl/random.log
 	@grep -h '^reservations' $(BENCH_DIR)/vl/starve.log
 	@grep -h '^credit loop' $(BENCH_DIR)/vl/single.log
 	@! ls $(BENCH_DIR)/vl/*.failed $(BENCH_DIR)/vl-tile/*.failed > /dev/null 2>&1
 
+# SEED SWEEP
+# Every test of the run list once on each seed from 1 to BENCH_SEEDS, in Verilator. A seed draws
+# the phase of pclk against clk as well as the traffic. Runs go side by side with make -j.
+BENCH_SEEDS      ?= 30
+BENCH_SEED_TESTS  = $(sort $(foreach run,$(BENCH_RUNS),$(firstword $(subst +, ,$(run)))))
+BENCH_SEED_LOGS   = $(foreach test,$(BENCH_SEED_TESTS),$(foreach seed,$(shell seq $(BENCH_SEEDS)),$(BENCH_DIR)/seeds/$(test)-seed$(seed).log))
+
+$(BENCH_DIR)/seeds/%.log: $(BENCH_DIR)/vl/obj/Vxbar_tb FORCE
+	@mkdir -p $(@D)
+	@rm -f $@.failed
+	@{ $(call bench_run,$(BENCH_DIR)/vl/obj/Vxbar_tb +test=$(word 1,$(subst -seed, ,$*)) +seed=$(word 2,$(subst -seed, ,$*)) +period_ns=$(BENCH_PERIOD_NS),$@); } | grep -v '^PASS' || true
+
+bench-seeds: $(BENCH_SEED_LOGS)
+	$(check_run_list)
+	@for test in $(BENCH_SEED_TESTS); do \
+	  failed=""; \
+	  for seed in $$(seq $(BENCH_SEEDS)); do \
+	    test -f $(BENCH_DIR)/seeds/$$test-seed$$seed.log -a ! -f $(BENCH_DIR)/seeds/$$test-seed$$seed.log.failed || failed="$$failed $$seed"; \
+	  done; \
+	  echo "seeds: $$test passes $$(( $(BENCH_SEEDS) - $$(echo $$failed | wc -w) )) of $(BENCH_SEEDS) seeds$${failed:+, fails on$$failed}"; \
+	done | tee $(BENCH_DIR)/seeds/summary.txt
+	@! grep -q 'fails on' $(BENCH_DIR)/seeds/summary.txt
+
 # SIMULATOR
 # The resets run repeats there from a random start state of the plane.
 bench-sim: $(BENCH_DIR)/plane.f $(BENCH_DIR)/tile.f
+	$(check_run_list)
 	@mkdir -p $(BENCH_DIR)/sim
 	@rm -f $(BENCH_DIR)/sim/*.failed
 	@for run in $(BENCH_RUNS); do \
-	  $(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/$$run.log); \
+	  $(run_args); \
+	  $(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb $$args +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/$$name.log); \
 	done
 	@$(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_RANDOM_START) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb +test=resets +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/resets-random-start.log)
 	@for run in $(TILE_BENCH_RUNS); do \
-	  $(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_FILE_LIST) $(BENCH_DIR)/tile.f $(SIM_TOP) xbar_tile_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/tile-$$run.log); \
+	  $(run_args); \
+	  $(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_FILE_LIST) $(BENCH_DIR)/tile.f $(SIM_TOP) xbar_tile_tb $$args +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/sim/tile-$$name.log); \
 	done
 	@grep -h '^FIGURE' $(BENCH_DIR)/sim/sustained.log $(BENCH_DIR)/sim/random.log
 	@grep -h '^reservations' $(BENCH_DIR)/sim/starve.log

@@ -1,3 +1,21 @@
+diff -ruN a/tb/runs.txt b/tb/runs.txt
+--- a/tb/runs.txt	2026-12-25 03:53:31.296203581 +0000
++++ b/tb/runs.txt	2026-12-25 03:53:31.540619098 +0000
+@@ -5,11 +5,11 @@
+ +test=payload
+ +test=errors
+ +test=enable
+-+test=resets
+-+test=crossing
+++test=resets +seeds=3
+++test=crossing +seeds=3
+ +test=single
+ +test=hotspot
+-+test=apb
+++test=apb +seeds=3
+ +test=starve
+ 
+ xbar_tile_tb
 diff -ruN a/tb/xbar_plane_checks.sv b/tb/xbar_plane_checks.sv
 --- a/tb/xbar_plane_checks.sv	2026-12-24 21:11:49.633813079 +0000
 +++ b/tb/xbar_plane_checks.sv	2026-12-24 21:33:10.625434367 +0000

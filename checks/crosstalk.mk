@@ -72,6 +72,8 @@ SI_CHECK_SETTINGS ?= flow/xbar_plane_si.cfg.tcl
 CROSSTALK_STAGE ?= 8_1_si_wires
 CROSSTALK_STAGE_NETLIST ?= $(SI_DIR)/$(CROSSTALK_STAGE).v
 .PHONY: crosstalk-si crosstalk-si-stage
+crosstalk-si crosstalk-si-stage: CROSSTALK_TILE_OUT = $(OWN_BUILD)/xbar_tile_si/out
+crosstalk-si crosstalk-si-stage: CROSSTALK_TILE_SIGNOFF = $(OWN_BUILD)/signoff/xbar_tile_si
 crosstalk-si: $(SI_DIR)/6_1_finish.v
 	$(call crosstalk_check,$(SI_DIR),$(SI_DIR)/6_1_finish.v,$(OWN_BUILD)/signoff/xbar_plane_si,$(SI_CHECK_SETTINGS),$(SI_DIR)/reports/crosstalk,$(SI_DIR)/6_1_finish.odb)
 

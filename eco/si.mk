@@ -6,7 +6,9 @@
 SI := $(BUILD)/xbar_plane_si
 SI_SETTINGS = $(ECO_SETTINGS) flow/xbar_plane_si.cfg.tcl
 SI_CHANGE_LIST := eco/si_change.tcl
-SI_TILE_VIEWS_DIR ?= $(TILE_VIEWS_DIR)
+# The tiles take the views of the tile's own crosstalk ECO.
+SI_TILE_VIEWS_DIR ?= $(TILE_SI)/out
+SI_TILE_DONE ?= $(TILE_SI)/out/handoff.done
 SI_TILE_VIEWS = $(SI_TILE_VIEWS_DIR)/xbar_tile.lef $(foreach corner,$(TILE_CORNERS),$(SI_TILE_VIEWS_DIR)/xbar_tile.$(corner).lib)
 SI_ENV = DESIGN=xbar_plane SETTINGS=flow/xbar_plane_si.cfg.tcl BUILD_DIR=$(SI) ECO_HOOKS=$(ECO_HOOKS) \
     TILE_VIEWS_DIR=$(SI_TILE_VIEWS_DIR) CHANGE_LIST=$(SI_CHANGE_LIST) PAD_LIST=$(SI)/pads.tcl
@@ -54,7 +56,7 @@ $(SI)/8_0_si_start.odb: $(ECO)/6_1_finish.odb
 	@cp $< $@
 
 define si_stage
-$(SI)/$(1).inputs: FORCE $(SI_TILE_VIEWS)
+$(SI)/$(1).inputs: FORCE $(SI_TILE_DONE)
 	$$(call stamp,flow/$(2).tcl flow/eco_common.tcl flow/plane_common.tcl flow/common.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) $$(SI_SETTINGS) $(SI_CHANGE_LIST) $$(call constraints,xbar_plane) $(SI_TILE_VIEWS),$$(PNR_VERSION))
 
 $(SI)/$(1).odb: $(SI)/$(1).inputs $(3)
@@ -84,11 +86,11 @@ $(SI)/pads.tcl: $(SI)/8_2_si_cells.odb flow/si_pads.py flow/si_change_list.py
 	    || { tail -n 20 $(SI)/logs/estimate.8_2_si_cells.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(SI)/estimate/8_2_si_cells/report/crosstalk.rpt | grep -v 'against flat'
 	@python3 -B flow/si_pads.py --judged $(SI)/estimate/8_2_si_cells/report/judged.tsv \
-	    --tile-netlist $(CROSSTALK_TILE_OUT)/xbar_tile.v --limit $(SI_PAD_LIMIT) --tcl $@.new
+	    --tile-netlist $(SI_TILE_VIEWS_DIR)/xbar_tile.v --limit $(SI_PAD_LIMIT) --tcl $@.new
 	@mv $@.new $@
 
 # LAYOUT AND HAND-OFF VIEWS
-$(SI)/gds.inputs: FORCE $(SI_TILE_VIEWS)
+$(SI)/gds.inputs: FORCE $(SI_TILE_DONE)
 	$(call stamp,flow/plane_gds.py $(SI_SETTINGS) $(SI_TILE_VIEWS_DIR)/xbar_tile.gds,$(shell $(KLAYOUT) -v 2>&1))
 
 $(SI)/out/layout.gds: $(SI)/gds.inputs $(SI)/6_1_finish.odb
@@ -103,7 +105,7 @@ $(SI)/out/layout.gds: $(SI)/gds.inputs $(SI)/6_1_finish.odb
 	    || { tail -n 20 $(SI)/logs/gds.log; exit 1; }
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
-$(SI)/views.inputs: FORCE $(SI_TILE_VIEWS)
+$(SI)/views.inputs: FORCE $(SI_TILE_DONE)
 	$(call stamp,flow/plane_views.tcl flow/plane_common.tcl flow/common.tcl $(LAYOUT_HOOKS) $(SI_SETTINGS) $(call constraints,xbar_plane) $(SI_TILE_VIEWS),$(PNR_VERSION))
 
 $(SI)/out/views.done: $(SI)/views.inputs $(SI)/6_1_finish.odb

@@ -77,11 +77,13 @@ output_ns = [0.0, 4.5]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# The tile of its own crosstalk ECO, level xbar_tile_si.
 [[macro]]
 name = "xbar_tile"
-lef = "$build/xbar_tile/out/xbar_tile.lef"
-gds = "$build/xbar_tile/out/xbar_tile.gds"
-lib = { slow = "$build/xbar_tile/out/xbar_tile.slow.lib", typical = "$build/xbar_tile/out/xbar_tile.typical.lib", fast = "$build/xbar_tile/out/xbar_tile.fast.lib" }
+lef = "$build/xbar_tile_si/out/xbar_tile.lef"
+gds = "$build/xbar_tile_si/out/xbar_tile.gds"
+lib = { slow = "$build/xbar_tile_si/out/xbar_tile.slow.lib", typical = "$build/xbar_tile_si/out/xbar_tile.typical.lib", fast = "$build/xbar_tile_si/out/xbar_tile.fast.lib" }
+report = "$build/signoff/xbar_tile_si/report.json"
 
 # SCAN
 [[inserted]]

@@ -45,7 +45,7 @@ xbar_tile,timed_endpoints,11044
 xbar_tile,wire_length_um,49928.4
 xbar_tile_si,bench_output_cells_per_kcycle,125
 xbar_tile_si,bench_random_output_cells_per_kcycle,114.3
-xbar_tile_si,cell_area_um2,1380.26
+xbar_tile_si,cell_area_um2,1380.49
 xbar_tile_si,core_area_um2,2374.29
 xbar_tile_si,die_area_um2,2629.21
 xbar_tile_si,excepted_endpoints,0
@@ -56,4 +56,4 @@ xbar_tile_si,power_mw,3.76644
 xbar_tile_si,setup_slack_ns,0.122493
 xbar_tile_si,synth_cells,4575
 xbar_tile_si,timed_endpoints,11044
-xbar_tile_si,wire_length_um,49930.2
+xbar_tile_si,wire_length_um,49932.7

@@ -39,6 +39,11 @@ bench-eco: bench-eco-verilator bench-eco-sim
 bench-eco-verilator bench-eco-sim: bench-eco-%: eco-sources
 	@$(MAKE) --no-print-directory bench-$* $(ECO_BENCH_VARS)
 
+# The long runs in the simulator, on the patched copies, kept out of bench-eco for their time.
+.PHONY: bench-long-eco
+bench-long-eco: eco-sources
+	@$(MAKE) --no-print-directory bench-long $(ECO_BENCH_VARS)
+
 # THE ECO'S BUILD
 # Release 2.1's plane, rebuilt by its own rules in $(PLANE), is the start.
 ECO := $(BUILD)/xbar_plane_eco

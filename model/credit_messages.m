@@ -5,11 +5,15 @@ const
   INPUT_SLOTS: (INPUTS_PER_BUFFER = 2) ? 3 : 1;   -- cut down at 4 for the run time
   BUFFER_SLOTS: 2;
   MAX_SEQ: INPUT_SLOTS + BUFFER_SLOTS + 1;
+  DISABLE_IN_STATE: INPUTS_PER_BUFFER = 2;    -- at 4 every SOC may find either value
 
 -- Seeded faults (FAULT):
 --   1  a counter grants every request while its count is above zero
 --   2  a slot return on a disabled or unconfigured input pays no credit
 --   3  a broken cell drop returns its slot but no credit
+--   4  the ingress takes in a cell for an output out of service
+--   5  a cell for an output out of service that breaks a cell owes no credit of its own
+--   6  a cell dropped for an output out of service owes no credit
 
 type
   Input: 0..INPUTS_PER_BUFFER-1;
@@ -19,20 +23,24 @@ type
   Mask: 0..(INPUTS_PER_BUFFER = 2 ? 3 : 15);
   XpCount: -INPUTS_PER_BUFFER..BUFFER_SLOTS;  -- wide enough to show an over-grant
 
+  -- The disabled fields are the scoreboard's: the cell's SOC found its output out of service.
   Queue: record
     length: SlotCount;
     seq: array [0..INPUT_SLOTS-1] of Seq;
+    disabled: array [0..INPUT_SLOTS-1] of boolean;
   end;
 
   SpineCell: record
     busy: boolean;
     dest: Output;
     seq: Seq;
+    disabled: boolean;
   end;
 
   BufferEntry: record
     input: Input;
     seq: Seq;
+    disabled: boolean;
   end;
 
   Buffer: record
@@ -45,6 +53,7 @@ var
   lc_credits: array [Input] of SlotCount;
   receiving: array [Input] of boolean;        -- a cell is between its SOC and its 8th beat
   receive_dest: array [Input] of Output;
+  receive_disabled: array [Input] of boolean;
 
   -- INGRESS AND SCHEDULER
   owed: array [Input] of SlotCount;
@@ -62,6 +71,8 @@ var
   -- CONFIGURATION
   apb_enable: array [Input] of boolean;
   core_enable: array [Input] of boolean;
+  apb_disable: array [Output] of boolean;
+  core_disable: array [Output] of boolean;
   config_valid: boolean;
   core_resets_left: 0..1;
   apb_resets_left: 0..1;
@@ -103,6 +114,22 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+function out_of_service(o: Output): boolean;
+begin
+  return config_valid & core_disable[o];
+end;
+
+-- The write of OUTPUT_DISABLE can land in every state with a valid configuration and changes
+-- nothing that an SOC does not read. At 4 the flag is therefore kept out of the state, and
+-- every SOC with a valid configuration may find its output in or out of service.
+function soc_finds(o: Output; disabled: boolean): boolean;
+begin
+  if DISABLE_IN_STATE then
+    return out_of_service(o) = disabled;
+  endif;
+  return config_valid | !disabled;
 end;
 
 -- The cells of a flow, read from the tile toward the linecard, must carry 0, 1, 2 and so on.
@@ -150,6 +177,15 @@ begin
   owed[i] := owed[i] + 1;
 end;
 
+-- The dropped cell takes a free slot and returns it in the same cycle, so it only owes a
+-- credit. The input then discards the beats, which acts as idle for the next SOC.
+procedure disabled_drop(i: Input);
+begin
+  if FAULT != 6 then
+    slot_return(i);
+  endif;
+end;
+
 -- Delivery renumbers the rest of the flow so that its next cell is always 0.
 procedure renumber(i: Input; o: Output);
 begin
@@ -178,11 +214,13 @@ begin
     lc_credits[i] := 0;
     receiving[i] := false;
     undefine receive_dest[i];
+    undefine receive_disabled[i];
     owed[i] := INPUT_SLOTS;
     rx_credit[i] := 0;
     for o: Output do
       voq[i][o].length := 0;
       undefine voq[i][o].seq;
+      undefine voq[i][o].disabled;
       pending[i][o] := 0;
     endfor;
     request[i] := false;
@@ -190,9 +228,11 @@ begin
     spine[i].busy := false;
     undefine spine[i].dest;
     undefine spine[i].seq;
+    undefine spine[i].disabled;
     core_enable[i] := false;
   endfor;
   for o: Output do
+    core_disable[o] := false;
     xp_count[o] := BUFFER_SLOTS;
     xp_credit[o] := 0;
     buffer[o].length := 0;
@@ -209,36 +249,55 @@ begin
   for i: Input do
     apb_enable[i] := true;
   endfor;
+  for o: Output do
+    apb_disable[o] := false;
+  endfor;
   core_resets_left := 1;
   apb_resets_left := 1;
 end;
 
 -- LINECARD
 
-ruleset i: Input; o: Output do
+ruleset i: Input; o: Output; disabled: boolean do
   rule "linecard sends a start of cell"
-    lc_credits[i] > 0 & !receiving[i]
+    lc_credits[i] > 0 & !receiving[i] & soc_finds(o, disabled)
   ==>
   begin
     if occupied(i) = INPUT_SLOTS then
       error "start of cell on a credit with no free slot";
     endif;
     lc_credits[i] := lc_credits[i] - 1;
-    receiving[i] := true;
-    receive_dest[i] := o;
+    if disabled & FAULT != 4 then
+      disabled_drop(i);
+    else
+      receiving[i] := true;
+      receive_dest[i] := o;
+      receive_disabled[i] := disabled;
+    endif;
   end;
 
   -- A start of cell before the 8th beat drops the partial cell. Its slot counts as returned
-  -- and the new cell takes it over at once, so the occupancy stays as it was.
+  -- and the new cell takes it over at once, so the occupancy stays as it was. A new cell for an
+  -- output out of service is dropped as well and leaves that slot free, two drops in one cycle.
   rule "linecard breaks a cell with a new start of cell"
-    lc_credits[i] > 0 & receiving[i]
+    lc_credits[i] > 0 & receiving[i] & soc_finds(o, disabled)
   ==>
   begin
     if FAULT != 3 then
       slot_return(i);
     endif;
     lc_credits[i] := lc_credits[i] - 1;
-    receive_dest[i] := o;
+    if disabled & FAULT != 4 then
+      if FAULT != 5 then
+        disabled_drop(i);
+      endif;
+      receiving[i] := false;
+      undefine receive_dest[i];
+      undefine receive_disabled[i];
+    else
+      receive_dest[i] := o;
+      receive_disabled[i] := disabled;
+    endif;
   end;
 end;
 
@@ -250,10 +309,12 @@ ruleset i: Input do
   begin
     o := receive_dest[i];
     voq[i][o].seq[voq[i][o].length] := pending[i][o];
+    voq[i][o].disabled[voq[i][o].length] := receive_disabled[i];
     voq[i][o].length := voq[i][o].length + 1;
     pending[i][o] := pending[i][o] + 1;
     receiving[i] := false;
     undefine receive_dest[i];
+    undefine receive_disabled[i];
   end;
 
   rule "linecard counts rx_credit"
@@ -332,13 +393,16 @@ ruleset o: Output; m: Mask do
           spine[i].busy := true;
           spine[i].dest := o;
           spine[i].seq := q.seq[0];
+          spine[i].disabled := q.disabled[0];
           for k: 0..INPUT_SLOTS-1 do
             if k + 1 < q.length then
               q.seq[k] := q.seq[k+1];
+              q.disabled[k] := q.disabled[k+1];
             endif;
           endfor;
           q.length := q.length - 1;
           undefine q.seq[q.length];
+          undefine q.disabled[q.length];
           voq[i][o] := q;
           slot_return(i);
         endif;
@@ -364,10 +428,12 @@ ruleset i: Input do
     endif;
     buffer[o].entry[buffer[o].length].input := i;
     buffer[o].entry[buffer[o].length].seq := spine[i].seq;
+    buffer[o].entry[buffer[o].length].disabled := spine[i].disabled;
     buffer[o].length := buffer[o].length + 1;
     spine[i].busy := false;
     undefine spine[i].dest;
     undefine spine[i].seq;
+    undefine spine[i].disabled;
   end;
 end;
 
@@ -417,12 +483,27 @@ ruleset i: Input; v: boolean do
   end;
 end;
 
+-- One write carries both bytes of INPUT_ENABLE. A write of both is the two rules in turn, with
+-- nothing between them.
+ruleset o: Output; v: boolean do
+  rule "software writes OUTPUT_DISABLE"
+    DISABLE_IN_STATE & config_valid & core_disable[o] != v
+  ==>
+  begin
+    apb_disable[o] := v;
+    core_disable[o] := v;
+  end;
+end;
+
 rule "configuration resend lands"
   !config_valid
 ==>
 begin
   for i: Input do
     core_enable[i] := apb_enable[i];
+  endfor;
+  for o: Output do
+    core_disable[o] := apb_disable[o];
   endfor;
   config_valid := true;
 end;
@@ -435,6 +516,12 @@ rule "presetn pulse"
 begin
   for i: Input do
     apb_enable[i] := true;
+  endfor;
+  -- The RTL keeps its core copy of the disables here. The copy is unused until the resend
+  -- loads it, so the model clears it to avoid states that differ only in that dead value.
+  for o: Output do
+    apb_disable[o] := false;
+    core_disable[o] := false;
   endfor;
   config_valid := false;
   apb_resets_left := 0;
@@ -463,6 +550,43 @@ invariant "crosspoint count within 0..2"
 invariant "crosspoint credit conservation"
   forall o: Output do
     xp_count[o] + xp_credit[o] + cells_toward(o) + buffer[o].length = BUFFER_SLOTS
+  endforall;
+
+-- A cell whose SOC found its output out of service must never hold a slot or reach a tile.
+function no_disabled_cell(i: Input): boolean;
+begin
+  if receiving[i] then
+    if receive_disabled[i] then
+      return false;
+    endif;
+  endif;
+  if spine[i].busy then
+    if spine[i].disabled then
+      return false;
+    endif;
+  endif;
+  for o: Output do
+    for k: 0..INPUT_SLOTS-1 do
+      if k < voq[i][o].length then
+        if voq[i][o].disabled[k] then
+          return false;
+        endif;
+      endif;
+    endfor;
+    for k: 0..BUFFER_SLOTS-1 do
+      if k < buffer[o].length then
+        if buffer[o].entry[k].input = i & buffer[o].entry[k].disabled then
+          return false;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return true;
+end;
+
+invariant "no cell taken in for an output out of service"
+  forall i: Input do
+    no_disabled_cell(i)
   endforall;
 
 invariant "exactly once and in order per flow"

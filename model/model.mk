@@ -24,6 +24,11 @@ MODEL_FAULTS := \
   credit_messages_ipb2_fault2 \
   credit_messages_ipb4_fault2 \
   credit_messages_ipb2_fault3 \
+  credit_messages_ipb2_fault4 \
+  credit_messages_ipb4_fault4 \
+  credit_messages_ipb2_fault5 \
+  credit_messages_ipb2_fault6 \
+  credit_messages_ipb4_fault6 \
   credit_pipeline_ipb2_fault1 \
   credit_pipeline_ipb4_fault1 \
   credit_pipeline_ipb2_fault2 \
@@ -36,6 +41,11 @@ EXPECT_credit_messages_ipb4_fault1 := invariant "crosspoint count within 0..2" f
 EXPECT_credit_messages_ipb2_fault2 := invariant "link credit conservation" failed
 EXPECT_credit_messages_ipb4_fault2 := invariant "link credit conservation" failed
 EXPECT_credit_messages_ipb2_fault3 := invariant "link credit conservation" failed
+EXPECT_credit_messages_ipb2_fault4 := invariant "no cell taken in for an output out of service" failed
+EXPECT_credit_messages_ipb4_fault4 := invariant "no cell taken in for an output out of service" failed
+EXPECT_credit_messages_ipb2_fault5 := invariant "link credit conservation" failed
+EXPECT_credit_messages_ipb2_fault6 := invariant "link credit conservation" failed
+EXPECT_credit_messages_ipb4_fault6 := invariant "link credit conservation" failed
 EXPECT_credit_pipeline_ipb2_fault1 := invariant "crosspoint count within 0..2" failed
 EXPECT_credit_pipeline_ipb4_fault1 := invariant "crosspoint count within 0..2" failed
 EXPECT_credit_pipeline_ipb2_fault2 := output idle for a cycle while the next cell of the buffer is ready

@@ -32,7 +32,8 @@ Results
 
 ``make model model-faults`` ran on commit 4c32b79 with rumur v2025.02.02-1,
 4 threads and the 300 s limit, in 455 s in all. Times are wall times on the
-shared machine with other work on it (load average up to 29).
+shared machine with other work on it (load average up to 29). A second run of
+``credit_messages_ipb4`` alone took 259 s.
 
 .. list-table::
    :header-rows: 1

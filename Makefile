@@ -352,7 +352,7 @@ CI_CHECKS_xbar_plane_eco ?= lock,design,bench,mutants
 ECO_LEVEL := $(if $(CONFIG_FILES),,xbar_plane_eco)
 ECO_SIGNOFF_VARS ?= -D build=$(BUILD)
 CI_LEVELS := xbar_tile xbar_plane $(ECO_LEVEL)
-signoff_vars = $(if $(filter xbar_plane_eco,$(1)),$(ECO_SIGNOFF_VARS),$(SIGNOFF_VARS))
+signoff_vars = $(if $(filter xbar_plane_eco xbar_plane_si,$(1)),$(ECO_SIGNOFF_VARS),$(SIGNOFF_VARS))
 
 .PHONY: ci ci-function ci-early ci-own-checks
 ci: ci-function ci-tile ci-early ci-own-checks
@@ -377,6 +377,7 @@ ci-early: $(BUILD)/xbar_tile/3_3_detail_place.odb $(BUILD)/xbar_plane/1_synth.v 
 	$(SIGNOFF) run signoff/xbar_tile.toml $(SIGNOFF_VARS) --early $(BUILD)/xbar_tile/3_3_detail_place.def --out $(CI_OUT)/xbar_tile.early
 	$(SIGNOFF) run signoff/xbar_plane.toml $(SIGNOFF_VARS) --early $(BUILD)/xbar_plane/1_synth.v --out $(CI_OUT)/xbar_plane.early
 	$(if $(ECO_LEVEL),$(SIGNOFF) run signoff/xbar_plane_eco.toml $(ECO_SIGNOFF_VARS) --early $(ECO_DIR)/1_synth.v --out $(CI_OUT)/xbar_plane_eco.early)
+	$(if $(ECO_LEVEL),$(SIGNOFF) run signoff/xbar_plane_si.toml $(ECO_SIGNOFF_VARS) --early $(ECO_DIR)/1_synth.v --out $(CI_OUT)/xbar_plane_si.early)
 
 ci-own-checks: $(BUILD)/xbar_tile/3_3_detail_place.odb
 	@$(MAKE) --no-print-directory bench-ipb2
@@ -387,59 +388,69 @@ ci-own-checks: $(BUILD)/xbar_tile/3_3_detail_place.odb
 	@$(MAKE) --no-print-directory test-own-checks
 
 # SIGN-OFF
-# The tile, release 2.1's plane and release 2.2's ECO'd plane to their
-# hand-off views, the sign-off command on each, then the project's own checks,
-# the ECO's after the plane's. The tile and the plane are signed off side by
-# side, and then the ECO, whose level check reads the tile's run, beside the
-# plane's own checks and the ECO's. Each sign-off log, and the log of the
-# ECO's own checks, is kept in the build folder. Every
-# step runs, and the target fails if any failed. An ECO that does not build
-# is neither signed off nor checked.
+# Release 2.3: the tile and its crosstalk ECO, release 2.2's plane (the ECO's
+# start) and its crosstalk ECO, each built to its hand-off views, then the
+# sign-off command on each and the project's own checks. The tiles are signed
+# off side by side, then the two planes one after the other, each with own
+# checks beside it: the crosstalk check of a plane reads that plane's
+# sign-off folder, so it follows it. Every log is kept in the build folder,
+# every step runs, and the target fails if any failed. A level that does not
+# build is neither signed off nor checked. Release 1.0's configuration
+# (INPUTS_PER_BUFFER=2) signs off its tile and plane alone.
 FINAL_STAGE ?= 6_1_finish
 SIGNOFF_OPTIONS ?=                  # --release for a release's run: nothing may stand open
-ECO_OWN_CHECKS := "check-reset-x LEVEL=plane_eco RESET_X_STAGES=$(FINAL_STAGE)" \
-    "check-scan-shift LEVEL=plane_eco SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
-    equiv-eco coupling-eco check-eco hierarchy-eco vt-mix-eco power-ratio-eco ir-maps-eco ir-hotspots-eco instance-counts-eco
-
+SI_LEVEL := $(if $(ECO_LEVEL),xbar_plane_si)
+TILE_SI_CHECK_VARS = OWN_TILE_BUILD=$(TILE_SI) OWN_CHECKS=$(BUILD)/own_checks_si
+TILE_SI_OWN_CHECKS := "check-reset-x LEVEL=tile RESET_X_STAGES=$(FINAL_STAGE)" \
+    "check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES=$(FINAL_STAGE)" equiv-tile-si
 .PHONY: signoff
 signoff:
-	@status=0; eco=$(ECO_LEVEL); \
+	@status=0; si=$(SI_LEVEL); \
+	rm -f $(BUILD)/own_checks.*.failed; \
 	$(MAKE) --no-print-directory views-tile measure-tile handoff-plane || exit 1; \
-	if [ -n "$$eco" ] && ! $(MAKE) --no-print-directory eco-sources handoff-eco; then \
-	    echo "signoff: the ECO'd plane did not build"; status=1; eco=; \
+	if [ -z "$(ECO_LEVEL)" ]; then \
+	    for level in xbar_tile xbar_plane; do \
+	        $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_VARS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$$level \
+	            > $(BUILD)/signoff.$$level.log 2>&1 || status=1; \
+	        cat $(BUILD)/signoff.$$level.log; \
+	    done; \
+	    exit $$status; \
+	fi; \
+	$(MAKE) --no-print-directory eco-sources handoff-eco || exit 1; \
+	if ! $(MAKE) --no-print-directory tile-si handoff-si; then \
+	    echo "signoff: the crosstalk ECO did not build"; status=1; si=; \
 	fi; \
 	pids=; \
-	for level in xbar_tile xbar_plane; do \
-	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_VARS) $(SIGNOFF_OPTIONS) $(if $(CONFIG_FILES),--out $(BUILD)/signoff/$$level) \
-	        > $(BUILD)/signoff.$$level.log 2>&1 & \
+	for level in xbar_tile $${si:+xbar_tile_si}; do \
+	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_VARS) $(SIGNOFF_OPTIONS) > $(BUILD)/signoff.$$level.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
+	if [ -n "$$si" ]; then \
+	    for target in $(TILE_SI_OWN_CHECKS); do $(MAKE) --no-print-directory $$target $(TILE_SI_CHECK_VARS) || status=1; done; \
+	fi; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	cat $(BUILD)/signoff.xbar_tile.log $(BUILD)/signoff.xbar_plane.log; \
-	if [ -n "$$eco" ]; then \
-	    $(SIGNOFF) run signoff/xbar_plane_eco.toml $(ECO_SIGNOFF_VARS) $(SIGNOFF_OPTIONS) > $(BUILD)/signoff.xbar_plane_eco.log 2>&1 & \
-	    eco_pid=$$!; \
+	cat $(BUILD)/signoff.xbar_tile.log; test -z "$$si" || cat $(BUILD)/signoff.xbar_tile_si.log; \
+	$(SIGNOFF) run signoff/xbar_plane_eco.toml $(ECO_SIGNOFF_VARS) $(SIGNOFF_OPTIONS) > $(BUILD)/signoff.xbar_plane_eco.log 2>&1 & \
+	eco_pid=$$!; \
+	if [ -n "$$si" ]; then \
+	    for target in $(SI_OWN_CHECKS); do \
+	        $(MAKE) --no-print-directory $$target $(SI_CHECK_VARS) || echo FAIL > $(BUILD)/own_checks.si.failed; \
+	    done > $(BUILD)/own_checks.si.log 2>&1; \
 	fi; \
-	rm -f $(BUILD)/own_checks.eco.failed; \
-	if [ -n "$$eco" ]; then \
-	    { for target in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$target || echo FAIL > $(BUILD)/own_checks.eco.failed; done; } \
-	        > $(BUILD)/own_checks.eco.log 2>&1 & \
-	    checks_pid=$$!; \
+	wait $$eco_pid || status=1; \
+	cat $(BUILD)/signoff.xbar_plane_eco.log; \
+	if [ -n "$$si" ]; then \
+	    $(SIGNOFF) run signoff/xbar_plane_si.toml $(ECO_SIGNOFF_VARS) $(SIGNOFF_OPTIONS) > $(BUILD)/signoff.xbar_plane_si.log 2>&1 & \
+	    si_pid=$$!; \
+	    { $(MAKE) --no-print-directory crosstalk-eco; $(MAKE) --no-print-directory test-crosstalk-fails || echo FAIL > $(BUILD)/own_checks.estimate.failed; \
+	      $(MAKE) --no-print-directory si-change-checked || echo FAIL > $(BUILD)/own_checks.estimate.failed; } \
+	        > $(BUILD)/own_checks.estimate.log 2>&1; \
+	    wait $$si_pid || status=1; \
+	    cat $(BUILD)/signoff.xbar_plane_si.log; \
+	    $(MAKE) --no-print-directory crosstalk-si > $(BUILD)/own_checks.crosstalk.log 2>&1 || status=1; \
+	    cat $(BUILD)/own_checks.si.log $(BUILD)/own_checks.estimate.log $(BUILD)/own_checks.crosstalk.log; \
 	fi; \
-	for target in "check-reset-x LEVEL=tile RESET_X_STAGES=$(FINAL_STAGE)" \
-	              "check-reset-x LEVEL=plane RESET_X_STAGES=$(FINAL_STAGE)" \
-	              "check-scan-shift LEVEL=tile SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
-	              "check-scan-shift LEVEL=plane SCAN_SHIFT_STAGES=$(FINAL_STAGE)" \
-	              check-tile check-plane hierarchy-plane vt-mix-plane power-ratio ir-maps ir-hotspots bench-ipb2 instance-counts; do \
-	    $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	if [ -n "$$eco" ]; then \
-	    wait $$eco_pid || status=1; \
-	    cat $(BUILD)/signoff.xbar_plane_eco.log; \
-	    wait $$checks_pid; \
-	    cat $(BUILD)/own_checks.eco.log; \
-	    ! test -f $(BUILD)/own_checks.eco.failed || status=1; \
-	fi; \
+	! ls $(BUILD)/own_checks.*.failed > /dev/null 2>&1 || status=1; \
 	exit $$status
 
 # SIGN-OFF EXCERPTS
@@ -458,9 +469,10 @@ excerpt:
 # Each level's views gathered in a folder of its own: layout, abstract,
 # Liberty and SPEF at the slow (SS), typical (TT) and fast (FF) corners, the
 # netlist with its scan chains, and the constraints of both modes, with their
-# checksums. Release 2.2's plane is the ECO'd plane, in xbar_plane beside the
-# tile, and release 2.1's plane moves to xbar_plane_2.1. The ECO keeps the
-# plane's constraints, which are taken from constraints/.
+# checksums. Release 2.3's tile and plane, the crosstalk ECOs, stand in
+# xbar_tile and xbar_plane, release 2.2's plane in xbar_plane_2.2, and
+# release 2.1's tile and plane in xbar_tile_2.1 and xbar_plane_2.1. The ECOs
+# keep the plane's constraints, which are taken from constraints/.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
     $(foreach corner,slow typical fast,$(1).$(corner).lib $(1).$(corner).spef)
@@ -478,11 +490,18 @@ endef
 
 .PHONY: handoff
 handoff:
-	@$(MAKE) --no-print-directory views-tile handoff-plane $(if $(ECO_LEVEL),handoff-eco)
+	@$(MAKE) --no-print-directory views-tile handoff-plane $(if $(ECO_LEVEL),handoff-eco tile-si handoff-si)
 	@rm -rf $(HANDOFF_DIR)
+ifeq ($(ECO_LEVEL),)
 	@$(call handoff_views,xbar_tile,$(BUILD)/xbar_tile/out,xbar_tile,$(BUILD)/xbar_tile/out)
-	@$(call handoff_views,xbar_plane$(if $(ECO_LEVEL),_2.1),$(BUILD)/xbar_plane/out,xbar_plane,$(BUILD)/xbar_plane/out)
-	$(if $(ECO_LEVEL),@$(call handoff_views,xbar_plane,$(ECO_DIR)/out,xbar_plane,constraints))
+	@$(call handoff_views,xbar_plane,$(BUILD)/xbar_plane/out,xbar_plane,$(BUILD)/xbar_plane/out)
+else
+	@$(call handoff_views,xbar_tile,$(TILE_SI)/out,xbar_tile,$(TILE_SI)/out)
+	@$(call handoff_views,xbar_plane,$(SI)/out,xbar_plane,constraints)
+	@$(call handoff_views,xbar_tile_2.1,$(BUILD)/xbar_tile/out,xbar_tile,$(BUILD)/xbar_tile/out)
+	@$(call handoff_views,xbar_plane_2.2,$(ECO_DIR)/out,xbar_plane,constraints)
+	@$(call handoff_views,xbar_plane_2.1,$(BUILD)/xbar_plane/out,xbar_plane,$(BUILD)/xbar_plane/out)
+endif
 	@echo "# Written by make handoff from commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ', with local changes')" \
 	    > $(HANDOFF_DIR)/COMMIT
 	@ls -l $(HANDOFF_DIR)/*

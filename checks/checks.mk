@@ -13,7 +13,8 @@ own_design_plane := xbar_plane
 own_design_plane_eco := xbar_plane_eco
 own_design = $(own_design_$(LEVEL))
 own_level = $(patsubst plane_eco,plane,$(LEVEL))
-own_label = $(if $(filter plane_eco,$(LEVEL)),'eco $(1)',$(1))
+OWN_ECO_LABEL ?= eco
+own_label = $(if $(filter plane_eco,$(LEVEL)),'$(OWN_ECO_LABEL) $(1)',$(1))
 
 # RELEASE 2.2 ECO
 # The ECO's rules build its layout in ECO_DIR and its patched sources in
@@ -32,14 +33,18 @@ ECO_CHECK_BENCH = $(patsubst tb/%,$(ECO_SOURCES_DIR)/tb/%,$(BENCH_TB))
 # The flow writes the netlists of FLOW_NETLIST_STAGES beside their databases. Those
 # of the other tile stages are written here from the database. A plane stage runs
 # with its own netlist followed by that of the tile from the same stage.
+# An ECO's plane may take another tile's final netlist (OWN_TILE_BUILD).
 FLOW_NETLIST_STAGES ?= 1_synth 3_2_scan_stitch 6_1_finish
-tile_netlist = $(if $(filter $(FLOW_NETLIST_STAGES),$(1)),$(OWN_BUILD)/xbar_tile/$(1).v,$(OWN_CHECKS)/xbar_tile/$(1).v)
+OWN_TILE_BUILD ?= $(OWN_BUILD)/xbar_tile
+tile_netlist = $(if $(filter 6_1_finish,$(1)),$(OWN_TILE_BUILD)/$(1).v,$(if $(filter $(FLOW_NETLIST_STAGES),$(1)),$(OWN_BUILD)/xbar_tile/$(1).v,$(OWN_CHECKS)/xbar_tile/$(1).v))
 plane_netlist = $(OWN_BUILD)/xbar_plane/$(1).v $(call tile_netlist,$(1))
 plane_eco_netlist = $(ECO_DIR)/$(1).v $(call tile_netlist,$(1))
 own_need = $(if $(filter rtl,$(1)),,$(if $(filter 1_synth,$(1)),$(call tile_netlist,$(1)),\
     $(if $(filter $(FLOW_NETLIST_STAGES),$(1)),$(OWN_BUILD)/xbar_tile/$(1).odb,$(call tile_netlist,$(1)))))
 own_needs = $(if $(filter plane_eco,$(LEVEL)),$(ECO_SOURCES_DIR)/sources.done,$(sort $(foreach stage,$(1),$(call own_need,$(stage)))))
 
+# The tile's own finish stage traces its chains. The tile's crosstalk ECO
+# keeps every chain and its flops, with its delay cells inside six hops.
 chain_report_tile := $(OWN_BUILD)/xbar_tile/reports/scan_chains.rpt
 chain_report_plane := $(OWN_BUILD)/xbar_plane/reports/scan_chains.rpt
 chain_report_plane_eco := $(ECO_DIR)/reports/scan_chains.rpt
@@ -136,12 +141,12 @@ instance-counts:
 
 # The ECO'd plane with release 2.1's tile, in the ECO's folder. The cells
 # that the ECO added are counted apart by the prefix of their names.
-ECO_CHECK_CELL_PREFIX = $(shell tclsh flow/settings.tcl xbar_plane_eco eco_cell_prefix)
+ECO_CHECK_CELL_PREFIX ?= $(shell tclsh flow/settings.tcl xbar_plane_eco eco_cell_prefix)
 
 .PHONY: instance-counts-eco
 instance-counts-eco:
 	@mkdir -p $(ECO_DIR)/reports
-	@python3 -B checks/instance_counts.py --tile-def $(OWN_BUILD)/xbar_tile/6_1_finish.def \
+	@python3 -B checks/instance_counts.py --tile-def $(OWN_TILE_BUILD)/6_1_finish.def \
 	    --plane-def $(ECO_DIR)/6_1_finish.def --tile-synth $(OWN_BUILD)/xbar_tile/1_synth.v \
 	    --plane-synth $(ECO_DIR)/1_synth.v $(if $(ECO_CHECK_CELL_PREFIX),--eco-prefix $(ECO_CHECK_CELL_PREFIX)) \
 	    --report $(ECO_DIR)/reports/instance_counts.rpt

@@ -6,7 +6,7 @@ POWER_PYTHON ?= python3 -B
 POWER_CPUS ?= 0-7
 POWER_RUN = taskset -c $(POWER_CPUS)
 POWER_PLANE := $(or $(BUILD),build)/xbar_plane
-POWER_TILE_OUT := $(or $(BUILD),build)/xbar_tile/out
+POWER_TILE_OUT ?= $(or $(BUILD),build)/xbar_tile/out
 POWER_SETTINGS ?= flow/xbar_plane.cfg.tcl
 POWER_LIMITS ?= signoff/xbar_plane.limits.toml
 POWER_PACKAGE ?= $(PACKAGE)
@@ -79,8 +79,9 @@ ir-hotspots:
 # The same three checks on the ECO'd plane, with its patched bench and its
 # own limits file, in a power folder of its own.
 ECO_POWER_DIR ?= $(ECO_DIR)/power
+ECO_POWER_LIMITS ?= signoff/xbar_plane_eco.limits.toml
 eco_power_vars = POWER_DIR=$(ECO_POWER_DIR) POWER_PLANE=$(ECO_DIR) POWER_SETTINGS=$(ECO_CHECK_SETTINGS) \
-    POWER_LIMITS=signoff/xbar_plane_eco.limits.toml POWER_PACKAGE=$(ECO_CHECK_PACKAGE) POWER_BENCH="$(ECO_CHECK_BENCH)"
+    POWER_LIMITS=$(ECO_POWER_LIMITS) POWER_PACKAGE=$(ECO_CHECK_PACKAGE) POWER_BENCH="$(ECO_CHECK_BENCH)"
 
 .PHONY: power-ratio-eco ir-maps-eco ir-hotspots-eco
 power-ratio-eco: $(ECO_SOURCES_DIR)/sources.done

@@ -148,3 +148,36 @@ pads-si: ; @$(MAKE) --no-print-directory $(SI)/8_3_si_pads.odb
 finish-si: ; @$(MAKE) --no-print-directory $(SI)/6_1_finish.odb
 handoff-si: ; @$(MAKE) --no-print-directory $(SI)/out/handoff.done
 equiv-si: ; @$(MAKE) --no-print-directory $(SI)/equiv.proved
+
+# COUPLING OF THE SPINE
+$(SI)/reports/coupling.rpt: $(SI)/6_1_finish.odb checks/coupling_share.py
+	@echo "xbar_plane_si: coupling of the spine's nets"
+	@python3 -B checks/coupling_share.py --spef $(SI)/6_1_finish.spef --report $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# PICTURE
+# The crosstalk ECO's plane with its delay cells and larger drivers in red
+# and the nets that it routed again drawn over it.
+$(SI)/6_1_finish.png: $(SI)/6_1_finish.odb flow/si_picture.tcl
+	@echo "xbar_plane_si: picture"
+	@$(SI_ENV) STAGE=6_1_finish $(VIEWER_RUN) flow/si_picture.tcl > $(SI)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(SI)/logs/picture.log; exit 1; }
+
+# OWN CHECKS OF THE CROSSTALK ECO
+# The ECO's own checks of release 2.2, run on this ECO's folder with the
+# tile ECO's netlist and views, in a folder of their own for the simulations.
+SI_CHECK_VARS = ECO_DIR=$(SI) ECO_CHECK_SETTINGS=flow/xbar_plane_si.cfg.tcl OWN_CHECKS=$(BUILD)/own_checks_si \
+    OWN_TILE_BUILD=$(TILE_SI) OWN_ECO_LABEL=si TILE_OUT=$(TILE_SI)/out POWER_TILE_OUT=$(TILE_SI)/out \
+    ECO_POWER_LIMITS=signoff/xbar_plane_si.limits.toml ECO_CHECK_CELL_PREFIX=si_
+SI_OWN_CHECKS := "check-reset-x LEVEL=plane_eco RESET_X_STAGES=6_1_finish" \
+    "check-scan-shift LEVEL=plane_eco SCAN_SHIFT_STAGES=6_1_finish" \
+    equiv-si coupling-si check-eco hierarchy-eco vt-mix-eco power-ratio-eco ir-maps-eco ir-hotspots-eco \
+    instance-counts-eco "channel-tracks CHANNEL_DIR=$(SI)"
+
+.PHONY: coupling-si picture-si own-checks-si
+coupling-si: ; @$(MAKE) --no-print-directory $(SI)/reports/coupling.rpt
+picture-si: ; @$(MAKE) --no-print-directory $(SI)/6_1_finish.png
+own-checks-si:
+	@status=0; for target in $(SI_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target $(SI_CHECK_VARS) || status=1; \
+	done; exit $$status

@@ -327,3 +327,109 @@ and sign-off checks those of the level ``xbar_plane_eco``.
      - The bench's receiving-drop case, with the snapshot compared against
        the model, and the same case with a read grant in that cycle (three
        credits)
+
+Release 2.3
+-----------
+
+Release 2.3 estimates crosstalk on release 2.2's routed plane and fixes what
+it finds as an ECO on that plane and on the tile, with no change of function.
+The plan's budgets for the change were read against the requirements and the
+whole plan before the first ECO run, and gave five findings (C1 to C5). The
+plan was changed for each of them, and no requirement was eased.
+
+In the last column, sign-off checks are those of the levels
+``xbar_plane_si`` and ``xbar_tile_si``, and the crosstalk check is
+``make crosstalk-eco`` on the start and ``make crosstalk-si`` on the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The wire-only fix does not fit. At 26 um the channel holds about 947
+       M5 and M7 tracks before straps and the clock trunk, and the 584 spine
+       and credit wires take 62% of them. Double spacing costs two tracks a
+       wire, so all of them need 221 more tracks than exist, at every height,
+       since every spine net runs past every tile row. A wire over the tile
+       column on M7 can come down only in the 9.5 um gaps, and its coupling
+       to the tile's M6 is in neither level's extraction.
+     - High
+     - The tracks free at each height of the channel are counted from the
+       routed start before the first run, and the nets that take the rule
+       are chosen from that count. Named nets that do not fit go to the cell
+       step, and the goals count them. Top signals are taken off M7 over the
+       tiles. The check states the coupling over the tiles that it cannot
+       see.
+     - The track count in run X2 (``make channel-tracks``: a 44.9 um channel
+       with 295 M5 and 181 M7 tracks free at the fewest), the chosen nets and
+       the runs of both wire fixes in run X3, the frozen and routing checks
+       of ``xbar_plane_si``, and the crosstalk check on the final layout
+   * - C2
+     - Spacing cannot cure hold, and a setup fix on a spine net costs hold at
+       its near taps. The early edge sees the ground capacitance and the
+       coupling less the factor's share of it, so halving the coupling leaves
+       the early edge as early or earlier and lowers the sign-off's own hold.
+       A faster first stage of input 1's bit makes its taps to tiles 0 to 2
+       3 to 4 ps earlier, against +2.6 ps of plane hold. The only hold fix of
+       the plan, delay cells at tile pins, leaves the top's own scan hops,
+       SRAM pins and ports with none.
+     - Medium
+     - Hold misses go straight to the cell step. Larger drivers are taken
+       only on nets without a tap in the near tile rows of their chain's
+       source, and every hold pin that still misses after the cell step is
+       padded. Delay cells may stand beside a capturing register or SRAM pin
+       of the top as well as at the top's side of a tile pin.
+     - The crosstalk check's judged hold at SS, TT and FF in both modes on
+       the final layout, and the near taps and pads listed in run X3's
+       record
+   * - C3
+     - The cell, hold and power headroom is shared, and tile cells count
+       eight times. The bound that binds is 4,754 placed cells (90,000 less
+       85,246), of which 3,458 may be hold buffers, and 1.23 mW of sustained
+       power. One more hold cell on one tile scan hop in seven is 3,312 cells
+       in the plane. ``xbar_tile_si`` carries only the tile's limits, so an
+       overrun would show only at the plane's final count. Repeaters in the
+       channel return to where release 2.0's VDD hot spot was.
+     - Medium
+     - The headroom is split before the first run: six cells a tile (48 in
+       the plane) and the rest to the top, written into the goals of both
+       ECO configurations. The plane's IR is run again after the cell step.
+     - The goals of ``xbar_plane_si`` and ``xbar_tile_si`` with their
+       derivations, and the plane's hold-buffer, placed-cell and
+       sustained-power figures and IR per rail on the final layout (run R8)
+   * - C4
+     - The change list is fixed before a loop that the plan itself says will
+       widen it. A respaced net gets new neighbours, and one whose edge then
+       meets it fails with its driver not on the list. A repeater moves its
+       net's window the same way. The frozen table kept the whole clock tree
+       although clock nets are in the estimate, and a tile ECO changes the
+       master of all eight instances.
+     - Medium
+     - The change list and goals are derived by a script from the estimate
+       before the first ECO run: the failing nets, their coupling neighbours
+       above 10% of a net's capacitance, the near taps of the nets whose
+       drivers change, the clock nets (none took a delta), and the tile's
+       paths. The derivation is committed with the list. A run that needs
+       more than the goals is a recorded miss.
+     - The change list (eco/si_change.json) and its comparison with the one
+       derived again from the release build (``make si-change-checked``), and
+       run X3's record of each run against the goals
+   * - C5
+     - A 2 ps tolerance on the worst slack alone is as large as the hold
+       margins. With flat hold at +2.6 ps, a check that read +4.5 ps with its
+       terms off would pass its validation, and a delta of -3.5 ps would
+       leave +1.0 ps judged where the flat slack plus the same delta is
+       -0.9 ps. Comparing only the worst value checks no other path.
+     - Medium
+     - Validation is per endpoint, on the 1,000 worst setup and 1,000 worst
+       hold endpoints of each corner and mode, within 0.5 ps. Each endpoint
+       is judged at the lowest of its flat slack in either timer, its
+       sign-off slack and its slack with the terms off, plus its own delta.
+     - The check's validation lines in run X2's record, its comparison of the
+       two timers, and ``make test-crosstalk-fails`` (a flat slack moved by
+       2 ps and an unreadable slack both fail the check)

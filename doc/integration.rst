@@ -12,11 +12,12 @@ The block is 100 x 800 um in run R6. That is eight tile pitches of 100 um in
 height and two 50 um bump pitches in width, so it lands on the chip's bump
 grid in both directions.
 
-These notes describe release 2.2, whose tiles share each buffer among four
-inputs (``INPUTS_PER_BUFFER`` = 4). Release 2.2 is release 2.1's routed plane
-with a functional change in the top (see Output disables and ID). Its ports,
-pins, outline, timing views and power are as in release 2.1, and its sign-off
-holds the ports, pins and outline to release 2.1's layout. Figures marked run
+These notes describe release 2.3, whose tiles share each buffer among four
+inputs (``INPUTS_PER_BUFFER`` = 4). Release 2.3 is release 2.2's routed plane
+with a crosstalk ECO in the top and in the tile (see Crosstalk), and release
+2.2 is release 2.1's routed plane with a functional change in the top (see
+Output disables and ID). The ports, pins and outline of both are release
+2.1's, and their sign-offs hold them to the layout of the release before. Figures marked run
 R6 were measured on release 2.1's plane. Release 2.1 has the ports, pins,
 outline and scan chains of release 2.0 and differs from it in the layout
 inside. Release 1.0's configuration, with two inputs per buffer, a
@@ -130,11 +131,13 @@ Views
 -----
 
 ``make handoff`` builds every view from a clean checkout and gathers them
-under ``build/handoff/``, one folder for each level. ``xbar_plane`` holds
-release 2.2's plane, ``xbar_plane_2.1`` holds release 2.1's plane, and
-``xbar_tile`` holds the tile that both share. Both plane folders name their
-files with ``xbar_plane`` as ``LEVEL`` in the table below, and they carry the
-same constraints. Each folder holds a ``SHA256SUMS`` of its files, and
+under ``build/handoff/``, one folder for each level. ``xbar_plane`` and
+``xbar_tile`` hold release 2.3's plane and tile, ``xbar_plane_2.2`` release
+2.2's plane, and ``xbar_plane_2.1`` and ``xbar_tile_2.1`` release 2.1's plane
+and the tile that releases 2.1 and 2.2 share. Every folder names its files
+with ``xbar_plane`` or ``xbar_tile`` as ``LEVEL`` in the table below, and the
+plane folders carry the same constraints. Release 2.3's tile has release
+2.1's abstract, with six delay cells inside. Each folder holds a ``SHA256SUMS`` of its files, and
 ``build/handoff/COMMIT`` names the commit that the views were built from and
 whether the checkout had local changes.
 
@@ -311,6 +314,26 @@ The disables serve an egress link that is out of service while its input
 side still carries traffic. Replacing a linecard still needs a core reset
 (``rst_n``), because the input's credits leave with the old card and only
 ``rst_n`` gives them back (interface specification, section Link credits).
+
+Crosstalk
+---------
+
+The sign-off times no crosstalk. The project's own check times the routed
+plane flat with the tiles in place, in the router's timer with its crosstalk
+terms, on the sign-off's extraction (specification, section Release 2.3
+crosstalk ECO). Release 2.3 meets hold with crosstalk at SS, TT and FF in
+both modes, and skew and insertion to the port registers hold with it. Setup
+with crosstalk misses at SS by about 0.5 ns on the spine into the tiles, and
+by less on the ingress, the credit units, the core registers and the
+``tx_*`` and ``scan_out`` ports (README, run R8). The chip should treat the
+plane's setup at SS with switching neighbours as open: the plane meets
+1.0 GHz at SS in the sign-off's quiet timing, and with crosstalk only at the
+figures that the README gives.
+
+The check cannot see the coupling between a top wire over a tile and the
+tile's own wires. Release 2.3 keeps every top signal off M7 over the tiles.
+Chip wires over the block couple to its M7 and M8 straps and M7 signals, and
+none was extracted with the block.
 
 Power and bumps
 ---------------

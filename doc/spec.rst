@@ -1309,6 +1309,168 @@ in ``build/xbar_plane`` exactly as before. ``make handoff-eco`` builds release
 release 2.2's plane in ``build/handoff/xbar_plane`` and release 2.1's in
 ``build/handoff/xbar_plane_2.1``.
 
+Release 2.3 crosstalk ECO
+-------------------------
+
+Release 2.3 times crosstalk on the routed plane and fixes what it finds as an
+ECO on release 2.2's routed plane and on the tile. The function is release
+2.2's. The plane's level is ``xbar_plane_si`` and the tile's ``xbar_tile_si``.
+
+Crosstalk check
+~~~~~~~~~~~~~~~
+
+The sign-off times no crosstalk, so the check is the project's own
+(``checks/crosstalk_timing.tcl``, ``make crosstalk-eco`` on release 2.2 and
+``make crosstalk-si`` on release 2.3). It times the routed plane flat, with
+each tile copy's netlist and wires in place, in the router's own timer with
+its crosstalk terms. A net's neighbours whose timing windows meet its edge
+slow its late edge and hasten its early one by the coupling of the
+extraction, at the router's factor of 2 on that coupling. Every other term
+is the sign-off's: the sign-off's extraction of each level at SS, TT and FF,
+5% OCV, 30 ps of setup and 8 ps of hold uncertainty, in both modes. The
+router's other sign-off factors are held neutral and its fitted terms are
+left out, so that with the terms off it times as plain static timing does.
+
+``pclk`` runs from its own source, so its nets may switch at any time in a
+``clk`` cycle. Each state is also timed with ``pclk`` half a core period
+later, and each endpoint takes the larger of the two deltas.
+
+The flat check runs on the same extraction in the open timer and writes the
+constraints as it read them, with the reference pins of the port budgets
+that it chose, and the router's runs read that file. The flat check is also
+run in the router's timer, and the run with the terms off must give its
+slack within 0.5 ps on the 1,000 worst setup and 1,000 worst hold endpoints
+of each corner and mode. An endpoint's delta is its slack with the terms on
+less its slack with them off. It is judged at the lowest of its flat slack
+in either timer, its sign-off slack where the sign-off's reports list it,
+and its slack with the terms off, plus its delta. Judged setup counts at SS,
+judged hold at SS, TT and FF.
+
+The two timers differ on output ports with a budget on a reference pin:
+the open timer takes that pin's late arrival for the required time and the
+router the early one, up to 52 ps apart. Register endpoints differ by up to
+4 ps where large nets are reduced differently. The judgement takes the lower.
+
+The check also reports skew and insertion to the port registers with the
+terms on, the largest stage delta by net class, and the nets that the
+router's noise cures would buffer, from a trial that is taken back. It
+cannot see the coupling between a top wire over a tile and the tile's own
+wires, which neither level's extraction holds, or glitches on quiet nets.
+
+Estimate on release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 2.2 as released (run X2), judged setup at SS is -505.6 ps in func
+mode, with 1,550 endpoints below 0, and judged hold -32.4 ps at FF, with 309
+endpoints below 0. Skew (43.0 ps) and insertion to the port registers
+(345.7 ps) hold with crosstalk, and no clock net takes a delta. The spine's
+late edges are slow (120 to 175 ps at SS on its INVx1 stages), more than half
+of each stage's load is coupling, and all its bits switch in one window, so
+each stage takes 30 to 100 ps more. Six scan hops inside every tile miss hold
+by up to 1.1 ps.
+
+Change list and budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/si_change_list.py`` derives the change list and the goals from the
+estimate, a query of the start's spine nets and M7 wires
+(``flow/si_query.tcl``), the track count of the channel and the sign-off's
+extraction. The list is committed (``eco/si_change.tcl``, with the
+derivation in ``eco/si_change.json``), so that the ECO builds before its
+start is signed off, and ``make si-change-checked`` derives it again from a
+build and compares.
+
+.. list-table:: Change list
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - part
+     - rule
+     - count
+   * - spacing rule or upper layers
+     - spine and credit nets whose setup stage slows by 60 ps or more, while
+       every 2 um of the channel that they cross keeps half its free tracks
+     - 1,212
+   * - off M7 over the tiles
+     - top nets with an M7 wire over a tile's outline
+     - 72
+   * - larger drivers
+     - drivers of spine and credit nets whose stage slows by 10 ps or more
+       and that have no tap in a tile row next to their chain's source row
+     - 3,067
+   * - near taps
+     - taps in those rows of the listed nets, timed again and padded
+     - 525
+   * - delay cells
+     - hold endpoints below 0 at the top: a register or SRAM pin, or the
+       top's side of the tile pin that feeds a capture register; two cells
+       where the miss is over 20 ps
+     - 268 at 261 pins
+   * - coupling neighbours
+     - nets that take 10% or more of a respaced net's capacitance
+     - 204
+   * - the tile
+     - hold endpoints on paths inside a tile
+     - 6 hops
+
+The placed-cell headroom is 4,754 cells (90,000 less 85,246), of which at
+most 3,458 hold buffers, and 1.23 mW of sustained power. Six cells a tile
+(48 in the plane) go to the tile's ECO and the rest to the top. The goals of
+``xbar_plane_si`` are 793 cells added, none removed, 3,067 moved and
+resized, and 9,208 nets routed again, and those of ``xbar_tile_si`` 6 cells
+added and 534 nets.
+
+The channel
+~~~~~~~~~~~
+
+``make channel-tracks`` counts the routing tracks of M3, M5 and M7 at each
+2 um of height in the channel, between the ingress strip's east edge and the
+tile column: 44.9 um wide in the layout, against the 26 um of the floorplan
+budget. In release 2.2 the fewest free tracks at any height are 179 on M3,
+295 on M5 and 181 on M7.
+
+ECO stages
+~~~~~~~~~~
+
+The ECO runs on release 2.2's routed plane as make rebuilds it, in
+``build/xbar_plane_si``. Nets and cells are found by name from the change
+list, and every cell that the list does not name stays locked.
+
+#. Wires. The listed nets may take a double-spacing rule on the channel's
+   vertical layers, or keep to M4 to M7 (``si_wire_fix``). Both routed
+   their nets longer than before and slowed the spine more than they gained
+   (run X3), so neither is taken. The stage takes the 72 nets off M7 over
+   the tiles and routes them again.
+#. Cells. Each listed driver takes the next larger size of its kind and Vt,
+   and each hold pin takes its delay cells beside it. The cells are
+   legalized with every other cell locked, and their nets routed again.
+#. Pads. The crosstalk check on the cell stage's own extraction names the
+   hold pins that still miss, the near taps among them, and the capture
+   registers of the input ports and the SRAM pins below 3 ps, since the
+   sign-off's extraction reads their early edges up to 3.8 ps lower than the
+   flow's. They take delay cells as in the cell stage.
+#. Finish: fill, checks, scan chains, extraction, GDS and views.
+
+The tile's ECO (``make tile-si``) puts one ``HB1xp67`` ahead of each of the
+six scan inputs on release 2.1's routed tile, routes their nets again, and
+writes views whose abstract must equal release 2.1's. The plane's ECO and
+its checks take these views and the tile's netlist.
+
+The project's own equivalence proofs show the routed plane equal to release
+2.2's patched RTL and the routed tile equal to the tile's RTL. The frozen
+tables keep ports, pins, pin order, outline, clock tree and placement; the
+plane's exceptions are the listed drivers, which may move to fit their
+larger size.
+
+How releases 2.1 and 2.2 are still built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's tile and plane and release 2.2's plane build as before, in
+``build/xbar_tile``, ``build/xbar_plane`` and ``build/xbar_plane_eco``.
+``make handoff`` gathers release 2.3's tile and plane in ``xbar_tile`` and
+``xbar_plane``, release 2.2's plane in ``xbar_plane_2.2``, and release 2.1's
+tile and plane in ``xbar_tile_2.1`` and ``xbar_plane_2.1``.
+
 Targets
 -------
 

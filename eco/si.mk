@@ -78,7 +78,12 @@ $(eval $(call si_stage,6_1_finish,si_finish,$(SI)/8_3_si_pads.odb))
 # that still miss, the near taps of the larger drivers among them. Its
 # verdict is recorded, not a gate: it fails while setup misses, and only a
 # check that wrote no judgement stops the build.
+# The capture registers of the input ports and the SRAM pins keep 3 ps,
+# since the sign-off's extraction read their early edges up to 3.8 ps below
+# the flow's on the first build (run X3).
 SI_PAD_LIMIT := 525
+SI_PAD_MARGIN := 3.0
+SI_PAD_MARGIN_PATTERN := u_ingress\.(write_data|beat_)|u_sram\.u_macro/
 $(SI)/pads.tcl: $(SI)/8_2_si_cells.odb flow/si_pads.py flow/si_change_list.py
 	@$(MAKE) --no-print-directory crosstalk-si-stage CROSSTALK_STAGE=8_2_si_cells \
 	    > $(SI)/logs/estimate.8_2_si_cells.log 2>&1 \
@@ -86,7 +91,8 @@ $(SI)/pads.tcl: $(SI)/8_2_si_cells.odb flow/si_pads.py flow/si_change_list.py
 	    || { tail -n 20 $(SI)/logs/estimate.8_2_si_cells.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(SI)/estimate/8_2_si_cells/report/crosstalk.rpt | grep -v 'against flat'
 	@python3 -B flow/si_pads.py --judged $(SI)/estimate/8_2_si_cells/report/judged.tsv \
-	    --tile-netlist $(SI_TILE_VIEWS_DIR)/xbar_tile.v --limit $(SI_PAD_LIMIT) --tcl $@.new
+	    --tile-netlist $(SI_TILE_VIEWS_DIR)/xbar_tile.v --limit $(SI_PAD_LIMIT) --tcl $@.new \
+	    --margin $(SI_PAD_MARGIN) --margin-pattern '$(SI_PAD_MARGIN_PATTERN)'
 	@mv $@.new $@
 
 # LAYOUT AND HAND-OFF VIEWS

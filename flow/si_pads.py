@@ -1,6 +1,8 @@
 """Write the pads of the crosstalk ECO's last cell stage from the estimate on
 the stage before: every hold endpoint at the top that still judges below 0,
-with its worst judged slack, as the change list writes hold pins."""
+and every capture register of an input port and SRAM pin that judges below
+the margin, with the slack that its delay cells must make up, as the change
+list writes hold pins."""
 
 import argparse
 import csv
@@ -17,6 +19,8 @@ def main():
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--limit", type=int, required=True, help="the most pads that the goals leave")
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--margin", type=float, default=0.0, help="ps, kept on the endpoints of --margin-pattern")
+    parser.add_argument("--margin-pattern", default="", help="regular expression of the endpoints that keep the margin")
     arguments = parser.parse_args()
 
     try:
@@ -29,9 +33,10 @@ def main():
     pads = {}
     inside = 0
     for row in rows:
-        if row["kind"] != "hold" or float(row["judged"]) >= 0:
-            continue
         endpoint = row["endpoint"]
+        margin = arguments.margin if arguments.margin_pattern and re.search(arguments.margin_pattern, endpoint) else 0.0
+        if row["kind"] != "hold" or float(row["judged"]) >= margin:
+            continue
         match = re.match(r"^(g_tile\[\d+\]\.u_tile)/(.*)$", endpoint)
         if match:
             port = tile_pins.get(match.group(2))
@@ -39,7 +44,7 @@ def main():
                 inside += 1
                 continue
             endpoint = f"{match.group(1)}/{port}"
-        pads[endpoint] = min(float(row["judged"]), pads.get(endpoint, 0.0))
+        pads[endpoint] = min(float(row["judged"]) - margin, pads.get(endpoint, 0.0))
     if len(pads) > arguments.limit:
         sys.exit(f"pads: {len(pads)} hold pins still fail, more than the {arguments.limit} that the goals leave")
     with open(arguments.tcl, "w") as handle:

@@ -71,6 +71,7 @@ SI_DIR ?= $(OWN_BUILD)/xbar_plane_si
 SI_CHECK_SETTINGS ?= flow/xbar_plane_si.cfg.tcl
 CROSSTALK_STAGE ?= 8_1_si_wires
 CROSSTALK_STAGE_NETLIST ?= $(SI_DIR)/$(CROSSTALK_STAGE).v
+CROSSTALK_STAGE_SPEF ?= $(SI_DIR)/$(CROSSTALK_STAGE).spef
 .PHONY: crosstalk-si crosstalk-si-stage
 crosstalk-si crosstalk-si-stage: CROSSTALK_TILE_OUT = $(OWN_BUILD)/xbar_tile_si/out
 crosstalk-si crosstalk-si-stage: CROSSTALK_TILE_SIGNOFF = $(OWN_BUILD)/signoff/xbar_tile_si
@@ -79,7 +80,7 @@ crosstalk-si: $(SI_DIR)/6_1_finish.v
 
 crosstalk-si-stage:
 	@mkdir -p $(SI_DIR)/estimate/$(CROSSTALK_STAGE)/parasitics
-	@for corner in SS TT FF; do ln -sf $(abspath $(SI_DIR)/$(CROSSTALK_STAGE).spef) $(SI_DIR)/estimate/$(CROSSTALK_STAGE)/parasitics/$$corner.spef; done
+	@for corner in SS TT FF; do ln -sf $(abspath $(CROSSTALK_STAGE_SPEF)) $(SI_DIR)/estimate/$(CROSSTALK_STAGE)/parasitics/$$corner.spef; done
 	$(call crosstalk_check,$(SI_DIR),$(CROSSTALK_STAGE_NETLIST),$(SI_DIR)/estimate/$(CROSSTALK_STAGE),$(SI_CHECK_SETTINGS),$(SI_DIR)/estimate/$(CROSSTALK_STAGE)/report,$(SI_DIR)/$(CROSSTALK_STAGE).odb,stage)
 
 # The judgement must fail on a difference of more than its tolerance between

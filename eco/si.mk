@@ -11,7 +11,7 @@ SI_TILE_VIEWS_DIR ?= $(TILE_SI)/out
 SI_TILE_DONE ?= $(TILE_SI)/out/handoff.done
 SI_TILE_VIEWS = $(SI_TILE_VIEWS_DIR)/xbar_tile.lef $(foreach corner,$(TILE_CORNERS),$(SI_TILE_VIEWS_DIR)/xbar_tile.$(corner).lib)
 SI_ENV = DESIGN=xbar_plane SETTINGS=flow/xbar_plane_si.cfg.tcl BUILD_DIR=$(SI) ECO_HOOKS=$(ECO_HOOKS) \
-    TILE_VIEWS_DIR=$(SI_TILE_VIEWS_DIR) CHANGE_LIST=$(SI_CHANGE_LIST) PAD_LIST=$(SI)/pads.tcl
+    TILE_VIEWS_DIR=$(SI_TILE_VIEWS_DIR) CHANGE_LIST=$(SI_CHANGE_LIST)
 SI_LEFS = $(call cfg,xbar_plane,tech_lef) $(call cfg,xbar_plane,cell_lefs) $(call cfg,xbar_plane,sram_lef) $(SI_TILE_VIEWS_DIR)/xbar_tile.lef
 
 # CHANGE LIST
@@ -63,37 +63,60 @@ $(SI)/$(1).odb: $(SI)/$(1).inputs $(3)
 	@mkdir -p $(SI)/logs
 	@echo "xbar_plane_si: $(2)"
 	@rm -f $$@
-	@$$(SI_ENV) $$(PNR_RUN) flow/$(2).tcl > $(SI)/logs/$(1).log 2>&1 \
+	@$$(SI_ENV) PAD_LIST=$(SI)/$(1).list PAD_FROM=$$(si_pad_from_$(1)) PAD_STAGE=$(1) \
+	    $$(PNR_RUN) flow/$(2).tcl > $(SI)/logs/$(1).log 2>&1 \
 	    || { tail -n 40 $(SI)/logs/$(1).log; exit 1; }
 	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 endef
 
 $(eval $(call si_stage,8_1_si_wires,si_wires,$(SI)/8_0_si_start.odb))
 $(eval $(call si_stage,8_2_si_cells,si_cells,$(SI)/8_1_si_wires.odb))
-$(eval $(call si_stage,8_3_si_pads,si_pads,$(SI)/8_2_si_cells.odb $(SI)/pads.tcl))
-$(eval $(call si_stage,6_1_finish,si_finish,$(SI)/8_3_si_pads.odb))
+$(eval $(call si_stage,8_3_si_pads,si_pads,$(SI)/8_2_si_cells.odb $(SI)/8_3_si_pads.list))
+$(eval $(call si_stage,8_4_si_pads,si_pads,$(SI)/8_3_si_pads.odb $(SI)/8_4_si_pads.list))
+$(eval $(call si_stage,6_1_finish,si_finish,$(SI)/8_4_si_pads.odb))
 
 # PADS
-# The crosstalk check on the cell stage's own extraction names the hold pins
-# that still miss, the near taps of the larger drivers among them. Its
-# verdict is recorded, not a gate: it fails while setup misses, and only a
-# check that wrote no judgement stops the build.
-# The capture registers of the input ports and the SRAM pins keep 3 ps,
-# since the sign-off's extraction read their early edges up to 3.8 ps below
-# the flow's on the first build (run X3).
+# The crosstalk check on the stage before, on its own extraction, names the
+# hold pins that still miss, the near taps of the larger drivers among them.
+# Two rounds, since a round's delay cells move their neighbours' windows
+# (run X3). The check's verdict is recorded, not a gate: it fails while setup
+# misses, and only a check that wrote no judgement stops the build. The
+# capture registers of the input ports and the SRAM pins keep 3 ps, since
+# the sign-off's extraction read their early edges up to 3.8 ps below the
+# flow's on the first build.
 SI_PAD_LIMIT := 525
 SI_PAD_MARGIN := 3.0
 SI_PAD_MARGIN_PATTERN := u_ingress\.(write_data|beat_)|u_sram\.u_macro/
-$(SI)/pads.tcl: $(SI)/8_2_si_cells.odb flow/si_pads.py flow/si_change_list.py
-	@$(MAKE) --no-print-directory crosstalk-si-stage CROSSTALK_STAGE=8_2_si_cells \
-	    > $(SI)/logs/estimate.8_2_si_cells.log 2>&1 \
-	    || test -s $(SI)/estimate/8_2_si_cells/report/judged.tsv \
-	    || { tail -n 20 $(SI)/logs/estimate.8_2_si_cells.log; exit 1; }
-	@grep -E '^(PASS|FAIL)' $(SI)/estimate/8_2_si_cells/report/crosstalk.rpt | grep -v 'against flat'
-	@python3 -B flow/si_pads.py --judged $(SI)/estimate/8_2_si_cells/report/judged.tsv \
-	    --tile-netlist $(SI_TILE_VIEWS_DIR)/xbar_tile.v --limit $(SI_PAD_LIMIT) --tcl $@.new \
+si_pad_from_8_3_si_pads := 8_2_si_cells
+si_pad_from_8_4_si_pads := 8_3_si_pads
+
+# Arguments: pad stage, the stage before, and the extraction of the stage
+# before that the estimate takes.
+define si_pad_list
+$(SI)/$(1).list: $(SI)/$(2).odb $(3) flow/si_pads.py flow/si_change_list.py
+	@$$(MAKE) --no-print-directory crosstalk-si-stage CROSSTALK_STAGE=$(2) CROSSTALK_STAGE_SPEF=$(3) \
+	    > $(SI)/logs/estimate.$(2).log 2>&1 \
+	    || test -s $(SI)/estimate/$(2)/report/judged.tsv \
+	    || { tail -n 20 $(SI)/logs/estimate.$(2).log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(SI)/estimate/$(2)/report/crosstalk.rpt | grep -v 'against flat'
+	@python3 -B flow/si_pads.py --judged $(SI)/estimate/$(2)/report/judged.tsv \
+	    --tile-netlist $(SI_TILE_VIEWS_DIR)/xbar_tile.v --limit $(SI_PAD_LIMIT) --tcl $$@.new \
 	    --margin $(SI_PAD_MARGIN) --margin-pattern '$(SI_PAD_MARGIN_PATTERN)'
+	@mv $$@.new $$@
+endef
+
+# The second round's estimate takes an extraction with the platform's via
+# resistances on the cut layers, which the layout stages' own extraction
+# leaves at 0. On it, 11 input capture registers of the first build judged
+# below 0 that the stages' own extraction put above the margin (run X3).
+$(SI)/8_3_si_pads.cuts.spef: $(SI)/8_3_si_pads.odb flow/si_extract.tcl
+	@echo "xbar_plane_si: extraction of 8_3_si_pads with via resistances"
+	@$(SI_ENV) DB=$< SPEF=$@.new $(PNR_RUN) flow/si_extract.tcl > $(SI)/logs/8_3_si_pads.cuts.log 2>&1 \
+	    || { tail -n 20 $(SI)/logs/8_3_si_pads.cuts.log; exit 1; }
 	@mv $@.new $@
+
+$(eval $(call si_pad_list,8_3_si_pads,8_2_si_cells,$(SI)/8_2_si_cells.spef))
+$(eval $(call si_pad_list,8_4_si_pads,8_3_si_pads,$(SI)/8_3_si_pads.cuts.spef))
 
 # LAYOUT AND HAND-OFF VIEWS
 $(SI)/gds.inputs: FORCE $(SI_TILE_DONE)
@@ -150,7 +173,7 @@ $(SI)/equiv.proved: $(SI)/equiv.inputs $(SI)/6_1_finish.odb
 .PHONY: wires-si cells-si pads-si finish-si handoff-si equiv-si
 wires-si: ; @$(MAKE) --no-print-directory $(SI)/8_1_si_wires.odb
 cells-si: ; @$(MAKE) --no-print-directory $(SI)/8_2_si_cells.odb
-pads-si: ; @$(MAKE) --no-print-directory $(SI)/8_3_si_pads.odb
+pads-si: ; @$(MAKE) --no-print-directory $(SI)/8_4_si_pads.odb
 finish-si: ; @$(MAKE) --no-print-directory $(SI)/6_1_finish.odb
 handoff-si: ; @$(MAKE) --no-print-directory $(SI)/out/handoff.done
 equiv-si: ; @$(MAKE) --no-print-directory $(SI)/equiv.proved

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 
-load_plane_stage_at 8_3_si_pads $repair_corners
+load_plane_stage_at 8_4_si_pads $repair_corners
 read_plane_constraints_with_tree
 set block [ord::get_db_block]
 

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] eco_common.tcl]
 source $::env(CHANGE_LIST)
 source $::env(PAD_LIST)
 
-load_plane_stage_at 8_2_si_cells $repair_corners
+set from $::env(PAD_FROM)
+set stage $::env(PAD_STAGE)
+load_plane_stage_at $from $repair_corners
 read_plane_constraints_with_tree
 index_block
 set block [ord::get_db_block]
@@ -12,8 +14,10 @@ set route_options [list -bottom_routing_layer [lindex $signal_layers 0] -top_rou
 remove_fillers
 
 # PADS
-# Hold pins that still miss with crosstalk after the cell stage, the near
-# taps of its larger drivers among them, take delay cells as in that stage.
+# Hold pins that still miss with crosstalk after the stage before, the near
+# taps of the larger drivers among them, take delay cells as in the cell
+# stage. A second round takes the pins whose neighbours' pads moved their
+# windows.
 proc pin_location {pin} {
     set inst [find_inst [get_full_name [get_cells -of_objects $pin]]]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
@@ -34,7 +38,7 @@ foreach {name worst} $si_pad_pins {
     set load $pin
     foreach cell $cells {
         set inst [insert_buffer -buffer_cell $cell$si_hold_vt -load_pins [list $load] -location $location \
-            -buffer_name ${si_cell_prefix}pad -net_name ${si_cell_prefix}pad]
+            -buffer_name ${si_cell_prefix}${stage}_pad -net_name ${si_cell_prefix}${stage}_pad]
         set db_inst [$block findInst [get_full_name $inst]]
         mark_inst $db_inst
         set load [get_pins -of_objects $inst -filter "direction == input"]
@@ -46,17 +50,17 @@ puts "pads: $added at [expr {[llength $si_pad_pins] / 2}] hold pins"
 # PLACE AND ROUTE
 legalize_eco_cells $si_max_displacement
 global_route -start_incremental
-set rerouted [route_eco_nets "pads" $reports_dir/8_3_si_pads.drc.rpt]
+set rerouted [route_eco_nets "pads" $reports_dir/$stage.drc.rpt]
 check_wiring -verbose
 check_placement -verbose
 
-extract_plane_wires $build_dir/8_3_si_pads.spef
-report_stage 8_3_si_pads
-report_insertion 8_3_si_pads
-set file [open $build_dir/8_3_si_pads.cells.txt w]
+extract_plane_wires $build_dir/$stage.spef
+report_stage $stage
+report_insertion $stage
+set file [open $build_dir/$stage.cells.txt w]
 puts $file [dict keys $eco_insts]
 close $file
-set file [open $build_dir/8_3_si_pads.nets.txt w]
+set file [open $build_dir/$stage.nets.txt w]
 puts $file [dict keys $eco_nets]
 close $file
-save_stage 8_3_si_pads def verilog
+save_stage $stage def verilog

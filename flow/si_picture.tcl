@@ -26,7 +26,7 @@ foreach control {Misc/Regions Misc/Scale\ bar} {
 }
 set block [ord::get_db_block]
 set new_cells {}
-foreach stage_cells {8_2_si_cells 8_3_si_pads} {
+foreach stage_cells {8_2_si_cells 8_3_si_pads 8_4_si_pads} {
     foreach name [exec cat $build_dir/$stage_cells.cells.txt] {
         set inst [$block findInst $name]
         if {$inst ne "NULL"} {
@@ -35,7 +35,7 @@ foreach stage_cells {8_2_si_cells 8_3_si_pads} {
     }
 }
 set rerouted [dict create]
-foreach stage_nets {8_1_si_wires 8_2_si_cells 8_3_si_pads} {
+foreach stage_nets {8_1_si_wires 8_2_si_cells 8_3_si_pads 8_4_si_pads} {
     foreach name [exec cat $build_dir/$stage_nets.nets.txt] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {

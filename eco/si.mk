@@ -34,7 +34,7 @@ $(SI_CHANGE_DIR)/change.json: flow/si_change_list.py flow/si_query.tcl $(ECO)/6_
 	    --over-tiles $(@D)/over_tiles.tsv --segments $(@D)/channel_tracks.segments.tsv --tracks $(@D)/channel_tracks.rpt \
 	    --spef $(OWN_BUILD)/signoff/xbar_plane_eco/parasitics/SS.spef --tile-netlist $(TILE_OUT)/xbar_tile.v \
 	    --stage-delta $(SI_STAGE_DELTA) --resize-delta $(SI_RESIZE_DELTA) --reserve $(SI_TRACK_RESERVE) \
-	    --out $@.new --tcl $(@D)/si_change.tcl --frozen $(@D)/xbar_plane_si.frozen.toml > $(SI)/logs/change_list.log 2>&1 \
+	    --out $@.new --tcl $(@D)/si_change.tcl > $(SI)/logs/change_list.log 2>&1 \
 	    || { cat $(SI)/logs/change_list.log; exit 1; }
 	@mv $@.new $@
 	@cat $(SI)/logs/change_list.log
@@ -44,8 +44,6 @@ si-change-list: ; @$(MAKE) --no-print-directory $(SI_CHANGE_DIR)/change.json
 si-change-checked: si-change-list
 	@cmp -s $(SI_CHANGE_DIR)/si_change.tcl $(SI_CHANGE_LIST) \
 	    || { echo "$(SI_CHANGE_LIST) differs from the change list derived from this build"; exit 1; }
-	@cmp -s $(SI_CHANGE_DIR)/xbar_plane_si.frozen.toml signoff/xbar_plane_si.frozen.toml \
-	    || { echo "signoff/xbar_plane_si.frozen.toml differs from the one derived from this build"; exit 1; }
 	@cmp -s $(SI_CHANGE_DIR)/change.json eco/si_change.json \
 	    || { echo "eco/si_change.json differs from the change list derived from this build"; exit 1; }
 	@echo "xbar_plane_si: the committed change list is the one derived from this build"
@@ -148,7 +146,21 @@ $(SI)/out/views.done: $(SI)/views.inputs $(SI)/6_1_finish.odb
 	done
 	@touch $@
 
-$(SI)/out/handoff.done: $(SI)/out/layout.gds $(SI)/out/views.done
+# FROZEN EXCEPTIONS
+# The listed drivers that moved to fit their larger size, from the start's
+# and the final DEF. The sign-off reads a committed copy, which must equal
+# this build's; the script fails if any other start cell moved or went.
+$(SI)/xbar_plane_si.frozen.toml: $(SI)/6_1_finish.odb $(ECO)/6_1_finish.odb flow/si_frozen.py $(SI_CHANGE_LIST)
+	@python3 -B flow/si_frozen.py --start $(ECO)/6_1_finish.def --final $(SI)/6_1_finish.def \
+	    --change-list $(SI_CHANGE_LIST) --out $@.new
+	@mv $@.new $@
+
+$(SI)/frozen.checked: $(SI)/xbar_plane_si.frozen.toml signoff/xbar_plane_si.frozen.toml
+	@cmp -s $< signoff/xbar_plane_si.frozen.toml \
+	    || { echo "signoff/xbar_plane_si.frozen.toml differs from $<: copy it after review"; exit 1; }
+	@touch $@
+
+$(SI)/out/handoff.done: $(SI)/out/layout.gds $(SI)/out/views.done $(SI)/frozen.checked
 	@cp $(SI)/out/layout.gds $(SI)/out/xbar_plane.gds
 	@cp $(SI)/6_1_finish.def $(SI)/out/xbar_plane.def
 	@cp $(SI)/6_1_finish.v $(SI)/out/xbar_plane.v

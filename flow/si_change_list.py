@@ -143,7 +143,6 @@ def main():
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--out", required=True, help="the change list, as JSON")
     parser.add_argument("--tcl", required=True, help="the change list for the layout stages")
-    parser.add_argument("--frozen", required=True, help="the frozen table's exceptions")
     parser.add_argument("--stage-delta", type=float, default=60.0, help="ps, the least setup stage delta of a respaced net")
     parser.add_argument("--resize-delta", type=float, default=10.0, help="ps, the least setup stage delta of a resized driver's net")
     parser.add_argument("--reserve", type=float, default=0.25, help="share of each bin's free tracks kept free")
@@ -297,12 +296,6 @@ def main():
         pairs = " ".join("{" + pin + "} " + f"{worst:.3f}" for pin, worst in sorted(hold_pins.items()))
         handle.write(f"set si_hold_pins {{{pairs}}}\n")
         handle.write(f"set si_near_taps {tcl_list(sorted(near_taps))}\n")
-    with open(arguments.frozen, "w") as handle:
-        handle.write("# Written by flow/si_change_list.py (build/xbar_plane_si/change) and copied here; not edited by hand.\n")
-        handle.write("[frozen]\nexcept = [\n")
-        for name in resize:
-            handle.write(f'    "{name}",\n')
-        handle.write("]\n")
     for key, value in derivation.items():
         print(f"{key}: {value}")
     return 0

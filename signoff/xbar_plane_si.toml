@@ -149,7 +149,7 @@ reason = "presetn asserts asynchronously into the pclk reset synchronizer, and i
 [frozen]
 start = "$build/xbar_plane_eco/6_1_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the exceptions, which the change list gives, are the listed spine drivers that take a larger size and may move to fit it; no clock net is named, so the clock tree is kept whole"
+reason = "the exceptions, which the ECO's build writes from the start's and the final layout, are the listed spine drivers that took a larger size and moved to fit it; no clock net is named, so the clock tree is kept whole"
 
 # GOALS OF THE ECO
 # From the change list, derived from the crosstalk check on the start before

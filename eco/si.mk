@@ -49,6 +49,11 @@ si-change-checked: si-change-list
 	@echo "xbar_plane_si: the committed change list is the one derived from this build"
 
 # LAYOUT STAGES OF THE CROSSTALK ECO
+# The ECO changes no function, so its synthesized netlist is release 2.2's.
+$(SI)/1_synth.v: $(ECO)/1_synth.v
+	@mkdir -p $(@D)
+	@cp $< $@
+
 $(SI)/8_0_si_start.odb: $(ECO)/6_1_finish.odb
 	@mkdir -p $(@D)
 	@cp $< $@
@@ -160,7 +165,7 @@ $(SI)/frozen.checked: $(SI)/xbar_plane_si.frozen.toml signoff/xbar_plane_si.froz
 	    || { echo "signoff/xbar_plane_si.frozen.toml differs from $<: copy it after review"; exit 1; }
 	@touch $@
 
-$(SI)/out/handoff.done: $(SI)/out/layout.gds $(SI)/out/views.done $(SI)/frozen.checked
+$(SI)/out/handoff.done: $(SI)/out/layout.gds $(SI)/out/views.done $(SI)/frozen.checked $(SI)/1_synth.v
 	@cp $(SI)/out/layout.gds $(SI)/out/xbar_plane.gds
 	@cp $(SI)/6_1_finish.def $(SI)/out/xbar_plane.def
 	@cp $(SI)/6_1_finish.v $(SI)/out/xbar_plane.v
@@ -174,7 +179,7 @@ $(SI)/out/handoff.done: $(SI)/out/layout.gds $(SI)/out/views.done $(SI)/frozen.c
 $(SI)/equiv.inputs: FORCE $(ECO_SOURCES)/sources.done
 	$(call stamp,tools/equiv.tcl $(SI_SETTINGS) $(ECO_RTL),$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_BUDGET))
 
-$(SI)/equiv.proved: $(SI)/equiv.inputs $(SI)/6_1_finish.odb
+$(SI)/equiv.proved: $(SI)/equiv.inputs $(SI)/6_1_finish.v
 	@echo "xbar_plane_si: equivalence of the routed netlist"
 	@rm -f $@
 	@$(EQUIV_RUN) flow/xbar_plane_si.cfg.tcl $(SI)/6_1_finish.v $(SI)/equiv $(THREADS) $(EQUIV_BUDGET) \
@@ -191,7 +196,7 @@ handoff-si: ; @$(MAKE) --no-print-directory $(SI)/out/handoff.done
 equiv-si: ; @$(MAKE) --no-print-directory $(SI)/equiv.proved
 
 # COUPLING OF THE SPINE
-$(SI)/reports/coupling.rpt: $(SI)/6_1_finish.odb checks/coupling_share.py
+$(SI)/reports/coupling.rpt: $(SI)/6_1_finish.spef checks/coupling_share.py
 	@echo "xbar_plane_si: coupling of the spine's nets"
 	@python3 -B checks/coupling_share.py --spef $(SI)/6_1_finish.spef --report $@.new || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
@@ -207,8 +212,10 @@ $(SI)/6_1_finish.png: $(SI)/6_1_finish.odb flow/si_picture.tcl
 # OWN CHECKS OF THE CROSSTALK ECO
 # The ECO's own checks of release 2.2, run on this ECO's folder with the
 # tile ECO's netlist and views, in a folder of their own for the simulations.
+# Like those, they name only files in the folder and no layout checkpoint,
+# so that no layout rule can rebuild a plane from them.
 SI_CHECK_VARS = ECO_DIR=$(SI) ECO_CHECK_SETTINGS=flow/xbar_plane_si.cfg.tcl OWN_CHECKS=$(BUILD)/own_checks_si \
-    OWN_TILE_BUILD=$(TILE_SI) OWN_ECO_LABEL=si TILE_OUT=$(TILE_SI)/out POWER_TILE_OUT=$(TILE_SI)/out \
+    OWN_TILE_BUILD=$(TILE_SI) OWN_ECO_LABEL=si HIERARCHY_TILE_OUT=$(TILE_SI)/out POWER_TILE_OUT=$(TILE_SI)/out \
     ECO_POWER_LIMITS=signoff/xbar_plane_si.limits.toml ECO_CHECK_CELL_PREFIX=si_
 SI_OWN_CHECKS := "check-reset-x LEVEL=plane_eco RESET_X_STAGES=6_1_finish" \
     "check-scan-shift LEVEL=plane_eco SCAN_SHIFT_STAGES=6_1_finish" \

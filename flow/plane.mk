@@ -168,9 +168,11 @@ STA_RUN = $(STA) -no_init -no_splash -threads $(THREADS) -exit
 HIERARCHY_MODES := func shift
 HIERARCHY_CORNERS := slow typical fast
 hierarchy_env = SETTINGS=$(or $(5),flow/xbar_plane.cfg.tcl) TOP_NETLIST=$(1) TOP_SPEF=$(or $(4),$(PLANE)/6_1_finish.spef) \
-    TILE_NETLIST=$(TILE_OUT)/xbar_tile.v TILE_SPEF=$(TILE_OUT)/xbar_tile.$(3).spef MODE=$(2) CORNER=$(3)
+    TILE_NETLIST=$(HIERARCHY_TILE_OUT)/xbar_tile.v TILE_SPEF=$(HIERARCHY_TILE_OUT)/xbar_tile.$(3).spef MODE=$(2) CORNER=$(3)
 
-TILE_ROUTED := $(TILE_OUT)/xbar_tile.v $(foreach corner,$(HIERARCHY_CORNERS),$(TILE_OUT)/xbar_tile.$(corner).spef)
+# An ECO's plane may take another tile's views (HIERARCHY_TILE_OUT).
+HIERARCHY_TILE_OUT ?= $(TILE_OUT)
+TILE_ROUTED = $(HIERARCHY_TILE_OUT)/xbar_tile.v $(foreach corner,$(HIERARCHY_CORNERS),$(HIERARCHY_TILE_OUT)/xbar_tile.$(corner).spef)
 
 # Arguments: name, folder, settings.
 define flat_timing

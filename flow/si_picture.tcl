@@ -68,15 +68,21 @@ proc picture_box {x_min y_min x_max y_max} {
         [expr {$border_x + [microns $x_max] / $picture_resolution + 1}] \
         [expr {$border_y + ([microns [$die yMax]] - [microns $y_min]) / $picture_resolution + 1}]
 }
+# Each convert call takes a share of the boxes, within the length of a
+# command line.
 proc draw_boxes {boxes colour} {
     global image
-    set draws {}
     set chunk {}
+    set draws {}
     foreach box $boxes {
         append chunk [picture_box {*}$box]
         if {[string length $chunk] > 20000} {
             lappend draws -draw $chunk
             set chunk {}
+        }
+        if {[llength $draws] >= 40} {
+            exec convert $image -fill $colour -stroke $colour {*}$draws $image
+            set draws {}
         }
     }
     if {$chunk ne ""} {
@@ -89,12 +95,16 @@ proc draw_boxes {boxes colour} {
 
 set wires {}
 dict for {name net} $rerouted {
-    set iterator [odb::dbWireShapeItr]
+    set iterator [odb::dbWirePathItr]
     $iterator begin [$net getWire]
-    set shape [odb::dbShape]
-    while {[$iterator next $shape]} {
-        if {![$shape isVia]} {
-            lappend wires [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                lappend wires [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
         }
     }
 }

@@ -344,3 +344,52 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 1,380.1, 4,577 and 4,667 (cells)
+   * - X2
+     - plane
+     - the crosstalk check on release 2.2 as released (run R7's build)
+     - +22.5; judged -505.6
+     - judged setup endpoints below 0: 1,550
+     - judged -32.4 at FF
+     - 0
+     - not run
+     - 4,667 (cells)
+   * - T8
+     - tile
+     - the tile's crosstalk ECO: six delay cells on six scan hops, sign-off
+       PASS (28 checks)
+     - +122.5
+     - 0
+     - +1.9 at FF
+     - 0
+     - 0 judged
+     - 1,380.5 (cells)
+   * - M3
+     - plane
+     - the bench's seed sweep (seeds 1 to 30 of every run, releases 2.1 and
+       2.2) and its fix
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - M5
+     - plane
+     - the message model with the output disables, every model and fault at
+       2 and 4 inputs per buffer, and ``make bench-long-eco``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - X3
+     - plane
+     - the crosstalk ECO on release 2.2's plane: four wire runs, cells, two
+       rounds of pads; sign-off timing PASS
+     - +0.1; judged -502.9
+     - judged setup endpoints below 0: 1,387
+     - +5.5 at FF; judged -0.7 at FF
+     - 0
+     - 0 judged
+     - 4,768.2 (cells)

@@ -391,9 +391,10 @@ ci-own-checks: $(BUILD)/xbar_tile/3_3_detail_place.odb
 # Release 2.3: the tile and its crosstalk ECO, release 2.2's plane (the ECO's
 # start) and its crosstalk ECO, each built to its hand-off views, then the
 # sign-off command on each and the project's own checks. The tiles are signed
-# off side by side, then the two planes one after the other, each with own
-# checks beside it: the crosstalk check of a plane reads that plane's
-# sign-off folder, so it follows it. Every log is kept in the build folder,
+# off side by side first, since the plane's ECO estimates its stages with the
+# tile ECO's sign-off extraction. The plane's ECO is built and checked beside
+# release 2.2's sign-off, and signed off after it. The crosstalk check of a
+# plane reads that plane's sign-off folder, so it follows it. Every log is kept in the build folder,
 # every step runs, and the target fails if any failed. A level that does not
 # build is neither signed off nor checked. Release 1.0's configuration
 # (INPUTS_PER_BUFFER=2) signs off its tile and plane alone.
@@ -417,8 +418,8 @@ signoff:
 	    exit $$status; \
 	fi; \
 	$(MAKE) --no-print-directory eco-sources handoff-eco || exit 1; \
-	if ! $(MAKE) --no-print-directory tile-si handoff-si; then \
-	    echo "signoff: the crosstalk ECO did not build"; status=1; si=; \
+	if ! $(MAKE) --no-print-directory tile-si; then \
+	    echo "signoff: the tile's crosstalk ECO did not build"; status=1; si=; \
 	fi; \
 	pids=; \
 	for level in xbar_tile $${si:+xbar_tile_si}; do \
@@ -432,6 +433,9 @@ signoff:
 	cat $(BUILD)/signoff.xbar_tile.log; test -z "$$si" || cat $(BUILD)/signoff.xbar_tile_si.log; \
 	$(SIGNOFF) run signoff/xbar_plane_eco.toml $(ECO_SIGNOFF_VARS) $(SIGNOFF_OPTIONS) > $(BUILD)/signoff.xbar_plane_eco.log 2>&1 & \
 	eco_pid=$$!; \
+	if [ -n "$$si" ] && ! $(MAKE) --no-print-directory handoff-si; then \
+	    echo "signoff: the plane's crosstalk ECO did not build"; status=1; si=; \
+	fi; \
 	if [ -n "$$si" ]; then \
 	    for target in $(SI_OWN_CHECKS); do \
 	        $(MAKE) --no-print-directory $$target $(SI_CHECK_VARS) || echo FAIL > $(BUILD)/own_checks.si.failed; \

@@ -1086,6 +1086,14 @@ same testbench with one tile as the instance, and by a tile bench of its own.
        it, whose cells must leave within one more turn of the output per
        member below than a single held cell
 
+Each run draws its ``pclk`` phase against ``clk`` from its seed, rounded to
+the 1 ps time precision, and checks at every ``pclk`` edge that its own edge
+count places the edge. From release 2.3 on, the sign-off's list of the
+patched bench runs ``+test=resets``, ``+test=crossing`` and ``+test=apb``
+with ``+seeds=3``, each seed from both resets with ``pclk`` restarted at its
+own phase. ``make bench-seeds`` and ``make bench-eco-seeds`` run every test
+on seeds 1 to 30 (run M3).
+
 .. list-table:: Other runs and checks
    :header-rows: 1
    :widths: 30 70

@@ -8,118 +8,142 @@ crosspoint tiles. Each tile (`xbar_tile`) serves one output from two-slot
 buffers, each shared by a group of four inputs, and returns crosspoint
 credits to the top (`xbar_plane`), which also holds the link credits and an
 APB4 register block. The tile is hardened once and placed eight times in one
-column. Release 2.2 adds output disables, which take one output out of
-service while its input side still carries traffic, and an `ID` with a
-release field.
+column. Release 2.2 added output disables and an `ID` with a release field.
+Release 2.3 times crosstalk and fixes what it can of it, with no change of
+function.
 
-<img src="runs/xbar_plane_eco_routed.png" alt="Routed plane of release 2.2" height="400"> <img src="runs/xbar_tile_routed.png" alt="Routed tile" height="400">
+<img src="runs/xbar_plane_si_routed.png" alt="Routed plane of release 2.3" height="400"> <img src="runs/xbar_tile_routed.png" alt="Routed tile" height="400">
 
-The plane of release 2.2 (left, 100 x 800 um), with the cells that the ECO
-made in red, and one tile (right, 29.052 x 90.5 um), routed.
+The plane of release 2.3 (left, 100 x 800 um), with the cells that the
+crosstalk ECO made or resized in red and the nets that it routed again in
+blue, and one tile (right, 29.052 x 90.5 um), routed.
 
-This is release 2.2. Its figures come from commit eb9c0df, rebuilt from an
-empty build folder by `make signoff` in run R7; later commits change records
-and documents only. Run names refer to the records in `runs/`. Release 2.2
-is made as a functional ECO on release 2.1's routed plane (commit 80174e2,
-run R6), which `make` still rebuilds unchanged from release 2.1's RTL, bench
-and scripts: the RTL and bench changes are patches in `eco/`, and the ECO is
-a scripted sequence of stages on that database (specification, section
-Release 2.2 ECO). The tile is release 2.1's. Release 1.0 (two inputs per
-buffer, commit 18a7646, run R4) is still built from this checkout by
-`make INPUTS_PER_BUFFER=2` (run V2).
+This is release 2.3. Its figures come from commit 2842f2c, rebuilt from an
+empty build folder by `make signoff` in run R8; later commits change records
+and documents only. Run names refer to the records in `runs/`. Release 2.3
+is a crosstalk ECO on release 2.2's routed plane (`xbar_plane_si`) and on
+release 2.1's routed tile (`xbar_tile_si`), both as `make` still rebuilds
+them. Release 2.2 (commit eb9c0df, run R7) is the functional ECO on release
+2.1's plane (commit 80174e2, run R6), and release 1.0 (two inputs per
+buffer, commit 18a7646, run R4) is still built by `make INPUTS_PER_BUFFER=2`
+(run V2).
 
 ## Targets and results
 
-| target | limit | tile | plane (release 2.2, the ECO) | run |
+| target | limit | tile (release 2.3) | plane (release 2.3) | run |
 | --- | --- | --- | --- | --- |
-| sign-off command | SIGNOFF PASS, `--release` | PASS, 27 checks | PASS, 30 checks; release 2.1's plane PASS, 29 checks | R7 |
-| core clock | 1.0 GHz at SS | setup +122.5 ps | setup +22.5 ps; flat +23.9 ps | R7 |
-| hold, every corner | 0 ps or more | +1.9 ps at FF | +2.6 ps at FF; flat +2.6 ps at FF | R7 |
-| hold buffers in the plane | 9,000 at most | 431 | 5,542 (release 2.1: 5,564) | R7 |
-| placed logic cells in the plane | 90,000 at most | 6,009 | 85,246 (release 2.1: 84,482) | R7 |
-| sustained standard-cell power | 46.0 mW at most | | 44.77 mW (release 2.1: 44.47) | R7 |
-| ECO: cells added, removed, moved, resized; nets routed again | 3,106, 1,553, 0, 0; 6,196 (the ECO's goals) | | 2,095, 1,331, 0, 0; 5,325 | R7 |
-| ECO: no cell outside the cones moves, no tile, SRAM or port changes | frozen ports, pins, pin order, outline, clock tree, placement | | PASS (24 new sinks and 1,331 removed cells excepted) | R7 |
-| sustained throughput | 125 cells per 1000 cycles per output | 125.0 | 125.0 | bench `+test=sustained`, R7 |
-| tile crossing, output idle | 5 cycles at most | 4 | | tile bench, M2 |
-| credit loop | 13 cycles at most (7 leaves no spare cycle at four inputs per buffer) | | 7, measured; single stream at 125.0 | bench, M2 |
-| clock insertion | 600 ps across the hierarchy | 120.2 ps inside | 350.6 ps | R7 |
-| insertion to port registers | 350 ps (200 to the tile pin, 150 inside) | | 334.8 ps; tile pins 188.6 to 197.2 ps | R7 |
-| clock skew | 100 ps across the hierarchy | 6.7 ps | 41.8 ps | R7 |
-| mutants caught | 85% all, 70% control | 100%, 100% | 86.7%, 100% (patched RTL and bench) | R7 |
-| SLVT share | 35% of cells at most | 2.3% | 12.6% | R7 |
-| static IR at the virus load | 0.8% tile, 1.6% top | 0.22% VDD, 0.24% VSS alone; 0.26% VDD, 0.30% VSS in context | 0.92% VDD, 1.23% VSS; own maps 1.08% VDD, 1.10% VSS | R7 |
-| virus against sustained power | virus at least sustained | | 65.28 against 44.77 mW of standard cells, ratio 1.46 | R7 |
-| tile outline | about 3:1 (2.7 to 3.3) at 52% | 29.052 x 90.5 um, 3.12:1 at 51.9% | | T7, R7 |
-| die area (goals) | tile at most 2,629.3, plane 80,000 um2 | 2,629.2 | 80,000 | R7 |
-| size | tile about 25,000, top about 17,000, plane about 217,000 instances (estimates) | 6,009 placed (4,575 synthesized) | 37,174 placed (22,767 synthesized); plane 85,246 | R7 |
-| random destinations at full line rate | none | | 114.3 at four (116.8 at two) | R7, M2 |
-| spine coupling (not timed) | none; reported | | largest share 82.0% of a net's capacitance, median 53.6% | R7 |
+| sign-off command | SIGNOFF PASS, `--release` | `xbar_tile_si` PASS R8TILESI; release 2.1's tile PASS R8TILE | `xbar_plane_si` PASS R8SI; release 2.2's plane (the ECO's start) PASS R8ECO | R8 |
+| core clock | 1.0 GHz at SS | setup +122.5 ps | setup +0.1 ps (release 2.2: +22.5) | R8 |
+| hold, every corner | 0 ps or more | +1.9 ps at FF | +5.5 ps at FF | R8 |
+| crosstalk: judged setup at SS, both modes | 0 ps or more | | **missed**: -502.9 ps func (1,387 endpoints), -11.8 ps shift (release 2.2: -505.6, -13.6) | X3, R8 |
+| crosstalk: judged hold at SS, TT, FF, both modes | 0 ps or more | | +13.0, +5.3, **-0.7** ps func (9 endpoints at FF); +13.0, +5.3, +0.1 ps shift (release 2.2: -32.4 at FF) | X3, R8 |
+| crosstalk: skew; insertion to port registers | 100 ps; 350 ps at SS | | 43.7 ps; 348.4 ps | R8 |
+| crosstalk check: terms off against flat, per endpoint | 0.5 ps on 1,000 worst setup and hold endpoints | | 0.00 ps in all twelve sets | R8 |
+| hold buffers in the plane | 9,000 at most | 437 | 5,901 (release 2.2: 5,542) | R8 |
+| placed logic cells in the plane | 90,000 at most | 6,015 | 85,605 (release 2.2: 85,246) | R8 |
+| sustained standard-cell power | 46.0 mW at most | | 45.70 mW (release 2.2: 44.77) | R8 |
+| ECO goals: cells added, removed, moved, resized; nets routed again | plane 793, 0, 3,067, 3,067; 9,208. Tile 6, 0, 0, 0; 534 | 6, 0, 0, 0; 13 | R8GOALS | R8 |
+| ECO: no cell outside the change list moves, no SRAM or port changes | frozen ports, pins, pin order, outline, clock tree, placement | PASS | PASS (632 moved drivers excepted) | R8 |
+| sustained throughput | 125 cells per 1000 cycles per output | 125.0 | 125.0 | bench `+test=sustained`, R8 |
+| clock insertion | 600 ps across the hierarchy | 120.2 ps inside | R8INS | R8 |
+| insertion to port registers | 350 ps (200 to the tile pin, 150 inside) | | R8PORT | R8 |
+| clock skew | 100 ps across the hierarchy | 6.7 ps | R8SKEW | R8 |
+| mutants caught | 85% all, 70% control | 100%, 100% | R8MUT | R8 |
+| SLVT share | 35% of cells at most | 2.3% | 12.5% | R8 |
+| static IR at the virus load | 0.8% tile, 1.6% top | R8IRTILE | R8IR | R8 |
+| virus against sustained power | virus at least sustained | | 67.09 against 45.70 mW of standard cells, ratio 1.47 | R8 |
+| tile outline | about 3:1 (2.7 to 3.3) at 52% | 29.052 x 90.5 um, 3.12:1 | | T7, R8 |
+| die area (goals) | tile at most 2,629.3, plane 80,000 um2 | 2,629.2 | 80,000 | R8 |
+| size | tile about 25,000, top about 17,000, plane about 217,000 instances (estimates) | 6,015 placed (4,575 synthesized) | 37,485 placed (22,767 synthesized); plane 85,605 | R8 |
+| random destinations at full line rate | none | | 114.3 at four (116.8 at two) | R8, M2 |
 
 Sizes count placed logic cells after the clock tree and repair, with taps
 and fill apart (the specification, section Inputs per buffer, gives the
 whole count). Hold is repaired to a margin per path class (specification,
 section Hold repair margins), so the worst hold slacks lie close to zero by
-design. Release 2.1's plane, the ECO's start, was signed off in the same run
-with the same figures as in R6 (R7 record).
+design. Judged crosstalk slack is the crosstalk check's: the lowest of an
+endpoint's flat and sign-off slacks plus its crosstalk delta (specification,
+section Release 2.3 crosstalk ECO).
 
 ## Status
 
 Closed:
 
-- **Release 2.2 is signed off at every level.** One clean `make signoff`
-  with the release bars (`--release`) gave SIGNOFF PASS for the tile (27
-  checks), release 2.1's plane, the ECO's start (29 checks), and the ECO'd
-  plane `xbar_plane_eco` (30 checks), and every own check passed on both
-  planes: reset and scan shift simulations of the final netlists (the ECO's
-  33 chains with its 24 new flops), flat timing in both modes at SS, TT and
-  FF, skew and insertion, Vt mix, power ratio, IR maps and hot spots, the
-  floorplan check, instance counts, and the project's own equivalence proof
-  of the ECO's routed netlist against the patched RTL (run R7).
-- **The ECO.** The change set comes from the comparison of release 2.1's
-  netlist with the patched RTL: 504 points (DROPPED counters, free lists,
-  owed counts, cell slots, destinations and states, the 24 new flops, the
-  SRAMs' write pins and `prdata[15:8]`). Their cones were copied into the
-  routed plane and cut wherever a start net was proved to carry the same
-  function: 1,505 cells, with 1,331 start cells removed. Only the ECO's
-  cells were placed, and only its nets routed and repaired (runs X1, R7).
-  The frozen table passes: no start cell moved or changed size, and ports,
-  pins, their order, the outline and the clock tree (but for the 24 new
-  sinks) are release 2.1's.
-- **Function.** `OUTPUT_DISABLE` and the new `ID` are specified in the
-  interface specification (sections Registers, Ingress, Link credits and
-  Where requests meet), reviewed as findings E1 to E5 (design review,
-  section Release 2.2), and tested by the patched bench in its 12 runs:
-  disable and re-enable in traffic at every input, 2.1-style word writes,
-  each drop case, two drops and three credits in one cycle, an SOC in every
-  cycle of the write that changes a disable, each reset with a write of the
-  disables waiting, and the `ID`. Its mutants reach 26 of 30 and 20 of 20 on
-  the patched RTL.
-- Release 2.1's targets hold on the ECO'd plane: hold buffers 5,542, placed
-  logic cells 85,246, sustained standard-cell power 44.77 mW, with the
-  virus load above it (ratio 1.46), setup and hold in both modes at every
-  corner, port registers 334.8 of 350 ps and skew 41.8 ps (run R7).
-- The rule deck ran on the ECO'd plane with the default draw and seeds 101
-  to 104, each in its own folder: every run passed with no marker judged
-  (runs X1, R7).
-- Release 2.1 is still built, unchanged, by `make handoff-plane`, and
-  release 1.0's configuration by `make INPUTS_PER_BUFFER=2` (run V2).
-- CI passes from a clean clone with an empty HOME in 864 s, while a
-  sign-off ran beside it (run C4).
+- **Release 2.3 is signed off at every level.** One clean `make signoff`
+  with the release bars (`--release`) gave SIGNOFF PASS for the tile and its
+  crosstalk ECO `xbar_tile_si`, release 2.2's plane (the ECO's start), and
+  the crosstalk ECO's plane `xbar_plane_si`, and the own checks ran on the
+  new tile and plane: reset and scan shift simulations of the final
+  netlists, the project's own equivalence proofs, flat timing in both modes
+  at SS, TT and FF, skew and insertion, Vt mix, power ratio, IR maps and hot
+  spots, the floorplan check, instance counts, coupling and the channel's
+  track count (run R8).
+- **The crosstalk check.** The routed plane is timed flat with the tiles in
+  place in the router's timer with its crosstalk terms, on the sign-off's
+  extraction, both modes, SS, TT and FF, with `pclk` also half a core period
+  later. With the terms off it gives the flat check's slack within 0.00 ps
+  on the 1,000 worst setup and hold endpoints of every set, and it fails on
+  a flat slack moved by 2 ps and on an unreadable report (`make
+  test-crosstalk-fails`). On release 2.2 it judged setup -505.6 ps and hold
+  -32.4 ps (run X2).
+- **Hold with crosstalk**, from -32.4 ps and 309 endpoints to -0.7 ps and 9
+  endpoints at FF (open below), by 311 delay cells at the top's capture
+  registers, SRAM pins and tile pins, and by six delay cells inside the tile
+  on its six scan hops that missed in all eight copies (runs T8, X3).
+- **The change list and goals** were derived by a script from the estimate
+  before the ECO's runs, committed with the derivation, and derived again
+  from the release build and compared (`make si-change-checked`, R8). One
+  revision, before the second wire run, lowered every goal (run X3).
+- **Budgets.** The plane uses 359 of its 4,754 placed cells of headroom and
+  0.93 of its 1.23 mW of sustained power, and the tile 6 of its 6 cells.
+  Top signals are off M7 over the tiles but for 43.4 um of 4 spine nets at
+  tile pins (open below).
+- **The bench's reset runs.** The seed-dependent CORE_RESET failures were
+  the bench's: it counted `pclk` edges from an unrounded phase. Fixed; the
+  sign-off's bench runs resets, crossing and apb on seeds 1 to 3, and every
+  test passes 30 of 30 seeds on releases 2.1 and 2.2 (run M3).
+- **Models.** The message model covers the output disables, with a new
+  invariant and three new seeded faults; every model and fault passes or is
+  found at 2 and 4 inputs per buffer, and `make bench-long-eco` passes on
+  the patched RTL in 1,735 s (run M5).
+- Release 2.2's plane and release 2.1's tile and plane still build from
+  this checkout, and `make handoff` gathers release 2.3's tile and plane
+  beside them.
+- CI passes from a clean clone with an empty HOME in C5TIME, while the
+  sign-off ran beside it (run C5).
 
 Open:
 
-- **Crosstalk is not analysed.** The sign-off's timing has no crosstalk
-  delay or noise, and the layout's repairs against crosstalk are off from
-  placement on. In the ECO'd plane's extracted parasitics the largest
-  coupling share among the spine's nets is 82.0% of a net's capacitance
-  (median 53.6%, 3,718 nets); this was not timed (run R7).
-- **The bench's reset runs depend on the seed.** With seeds other than the
-  sign-off's, the resets, crossing and apb runs fail on 20 of 30 seeds with
-  "STATUS.CORE_RESET reads 0, expected 1", before and after the release 2.2
-  patch: the bench reads the flag at a `pclk` edge whose phase to `rst_n`
-  it does not control. Seed 1 passes. The bench is frozen at release 2.1,
-  so the fix waits for a bench change.
+- **Setup with crosstalk misses at SS** by 502.9 ps in func mode, on the
+  spine into the tiles, and by less on the ingress, the credit units, the
+  core registers and the `tx_*`, `rx_credit` and `scan_out` ports (1,387
+  endpoints). Three fixes were tried: double spacing on 1,212 spine nets
+  (-649.8 ps), the upper layers for them (-747.9 ps), and 2,758 larger
+  drivers (-490.0 ps on the stage's extraction). The cause is the spine's
+  structure: slow INVx1 and INVx2 stages whose load is mostly coupling to
+  bits that switch in the same window. A cure needs shielded or interleaved
+  spine wires or about twice the repeaters, which the frozen floorplan and
+  the headroom do not allow in an ECO; the router's own cures would add
+  13,944 cells (runs X2, X3).
+- **Hold with crosstalk misses at FF by 0.7 ps** on 9 capture registers of
+  the `rx_data` ports in func mode. The layout stages' extractor, which set
+  the pads, reads these early edges up to about 3 ps above the sign-off's,
+  and a first round of pads moved their neighbours' windows. Three pad
+  attempts were made (run X3).
+- **Plane setup margin.** The sign-off's setup slack is +0.1 ps, on the
+  func-mode scan hop from `scan_in[31]` into tile 7, whose nets gained
+  coupling to the ECO's rerouted neighbours (run X3). The hop is the
+  tile's `func`-mode `scan_in` budget below.
+- The check cannot see the coupling between a top wire over a tile and the
+  tile's own wires, nor glitches on quiet nets. 4 spine nets keep 43.4 um of
+  M7 over the tiles where they reach tile pins.
+- The crosstalk check's two timers differ: on output ports with a budget on
+  a reference pin the open timer reads up to 52 ps better than the router's.
+  Validation is against the flat check in the router's timer; the judgement
+  takes the lower of both (specification, section Release 2.3 crosstalk
+  ECO).
+- **Mutant survivors.** MUTANTS
+- **Rule deck windows.** DRCWINDOWS
 - **Capture-band registers.** The tiles' capture registers draw 10.39 mW of
   the sustained power and load every cycle. Gating them by the destination
   match changes the plan's capture stage and needs a design review; it was
@@ -129,38 +153,26 @@ Open:
 - Scan order by clock leaf was not taken: every tile scan hop that keeps a
   hold cell runs between flops of two clock leaves (run P9).
 - **Size against the statement.** The statement's sizes are estimates. The
-  tile places 6,009 logic cells against about 25,000, the top 37,174
-  against about 17,000, the plane 85,246 against about 217,000. Nothing is
+  tile places 6,015 logic cells against about 25,000, the top 37,485
+  against about 17,000, the plane 85,605 against about 217,000. Nothing is
   padded or cut.
-- **Mutant survivors.** Four of the plane's 30 drawn mutants survive, on the
-  frozen bench and on the patched one alike (the bars allow four): the reset
-  pipeline copy of tile 3 on an inverted clock (caught by the checks that
-  `make bench` binds in), bit 0 of the credit unit's pointer increment (no
-  effect while the count stays in 0 to 2), the reset of input 4's
-  spine-valid flops (cleared while the tiles are in reset), and bit 27 of a
-  drop counter (`make bench-long`, not rerun at four inputs per buffer).
-  The frozen bench can't change, so they stay listed (runs M2, R7).
 - The sustained target at 4 has no spare cycle in the credit loop; copies
   with a longer loop recover 125.0 only because the inputs drift apart, which
-  is no margin. The review's 124.3 at L = 7 is not reproduced by the RTL in
-  any window, and the model itself was not available to confirm the cause.
-- The protocol model's message model at 4 takes 214 of its 300 s budget;
-  its broken-cell and missing-reservation faults are not run at 4 (run M2).
-  The model serves two held reservations of one input lower output first,
-  where the RTL's scheduler goes round-robin. The model does not cover the
-  output disables.
+  is no margin (run M2).
+- The message model at 4 fits its 300 s budget only with the disable flag
+  left out of its state, which reaches release 2.1's states exactly, with
+  about 30 s to spare; the drops run never disables an output, so the
+  counter's step of two was not taken past bit 27 (run M5). The model
+  serves two held reservations of one input lower output first, where the
+  RTL's scheduler goes round-robin.
 - The tile's `func`-mode budget for `scan_in` stays at 600 ps, while the
   top's hop to tile 7 is about 582 ps after 200 ps of clock (run P8).
 - The SRAM is a black box with typical-only timing. Its model's Liberty
   gives 5.6 mW at the virus load and the sign-off adds an estimated 2 mW per
   instance, so paths to it and every power and IR figure that includes it
   are estimates.
-- The rule deck samples the plane: 416 of its 800 windows were read by
-  none of the five drc runs on the ECO'd plane, so a marker there would go
-  unseen.
-- The ECO's goals were set from its change set after the flow's
-  development runs in scratch folders, not before every layout run of the
-  ECO (run X1).
+- Release 2.2's goals were set after the flow's development runs (run X1),
+  and the tile ECO's first change list named two of its six hops (run T8).
 - Release 1.0's configuration misses the tile's die-area goal of release
   2.0's outline (4,432 against 2,629.3 um2), as it misses the outline
   ratio; both stay listed for that configuration only
@@ -176,23 +188,28 @@ named, with their versions, in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks of the tile, the plane and the ECO'd plane with mutants (and coverage at both levels), the tile's flow through placement with equivalence, the constraints of all three before routing, and the project's own checks |
-| `make signoff` | the tile, release 2.1's plane and the ECO'd plane from a clean build to GDS, then the sign-off command on each and the project's own checks (`SIGNOFF_OPTIONS=--release` for the release bars) |
-| `make handoff` | each level's GDS, LEF, Liberty at SS, TT and FF, netlist with scan chains, SPEF per corner and SDC per mode, in `build/handoff/`: release 2.2's plane in `xbar_plane`, release 2.1's in `xbar_plane_2.1` |
-| `make handoff-eco`, `make equiv-eco` | the ECO's stages on release 2.1's plane to GDS and views, and the proof of its routed netlist against the patched RTL |
-| `make bench-eco` | the patched testbench on the patched RTL |
+| `make ci` | the test command: function checks of the tile, the plane and release 2.2's plane with mutants (and coverage at both levels), the tile's flow through placement with equivalence, the constraints of the tile, the plane, release 2.2's plane and release 2.3's plane before routing, and the project's own checks |
+| `make signoff` | release 2.1's tile and plane, release 2.2's plane and both crosstalk ECOs from a clean build to GDS, then the sign-off command on the tiles, release 2.2's plane and release 2.3's plane, the crosstalk check on both planes and the own checks of release 2.3 (`SIGNOFF_OPTIONS=--release` for the release bars) |
+| `make handoff` | each level's GDS, LEF, Liberty at SS, TT and FF, netlist with scan chains, SPEF per corner and SDC per mode, in `build/handoff/`: release 2.3's tile and plane in `xbar_tile` and `xbar_plane`, release 2.2's plane in `xbar_plane_2.2`, release 2.1's in `xbar_tile_2.1` and `xbar_plane_2.1` |
+| `make tile-si`, `make handoff-si` | the tile's and the plane's crosstalk ECO to GDS and views |
+| `make crosstalk-eco`, `make crosstalk-si` | the crosstalk check on release 2.2's and release 2.3's plane, after their sign-offs; `make crosstalk-si-stage CROSSTALK_STAGE=...` on an ECO stage's own extraction |
+| `make si-change-list`, `make si-change-checked` | the crosstalk ECO's change list from the check on release 2.2, and its comparison with the committed list |
+| `make channel-tracks` | free routing tracks at each height of the spine channel (`CHANNEL_DIR=` another plane's folder) |
+| `make own-checks-si` | the own checks of release 2.3's plane |
+| `make handoff-eco`, `make equiv-eco` | release 2.2's ECO on release 2.1's plane to GDS and views, and the proof of its routed netlist |
+| `make bench-eco`, `make bench-eco-seeds` | the patched testbench on the patched RTL, and every run on seeds 1 to 30 |
 | `make views-tile`, `make handoff-plane` | every stage of a level to GDS, with its views |
-| `make bench`, `make bench-ipb2` | the testbench in the simulator and Verilator with the plane's bound checks, and the runs built at two inputs per buffer, release 1.0's configuration |
-| `make bench-long` | the drop-counter run (`+test=drops`), about 30 minutes |
+| `make bench`, `make bench-seeds`, `make bench-ipb2` | the testbench in the simulator and Verilator with the plane's bound checks, every run on seeds 1 to 30, and the runs built at two inputs per buffer |
+| `make bench-long`, `make bench-long-eco` | the drop-counter run (`+test=drops`), about 30 minutes, on release 2.1's and on the patched RTL |
 | `make ir-hotspots`, `make instance-counts` | the worst regions of the last IR maps, and placed instances by kind |
 | `make breakdown` | placed cells by cause and power by group of the final layouts (`BREAKDOWN_BUILD=` another build folder) |
-| `make model` | the protocol models (needs the `rumur` package) |
+| `make model`, `make model-faults` | the protocol models and their seeded faults (needs the `rumur` package) |
 | `make INPUTS_PER_BUFFER=2 ...` | any target at release 1.0's configuration, in `build/ipb2` |
 | `make excerpt EXCERPT_LOG=... EXCERPT_TITLE=...` | the check lines of a sign-off log for a run record, with paths relative to the project |
 
 `build/` may be a link to a cache folder. Stages are redone when the content
-of their inputs changes. CI took 864 s (14 minutes) from a clean clone while
-a sign-off ran beside it (run C4).
+of their inputs changes. CI took C5TIME from a clean clone while a sign-off
+ran beside it (run C5).
 
 ## Documents
 

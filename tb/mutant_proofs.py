@@ -1,8 +1,8 @@
 """Proofs that the sign-off's surviving mutants 1, 2 and 5 change no output of the plane.
 
-Each proof reads the RTL and, where it needs one, a copy with the mutant applied by mutate.py, and
-Yosys and ABC decide it. Every proof starts from all zeros, as the sign-off's own proofs do, and
-leaves every input free in every step. The equivalence and reset proofs take one global step for
+Each proof reads the RTL and, where it needs one, a copy with the mutant applied by
+mutant_apply.py, and Yosys and ABC decide it. Every proof starts from all zeros, as the sign-off's
+own proofs do, and leaves every input free in every step. The equivalence and reset proofs take one global step for
 each event, so that clock edges, the asynchronous loads of the synchronizer flops and the clock
 gates' latches act as they do in the design. Where a region holds the reset control, its resets are
 low in the first step, as at power-up. The credit proofs take one step a cycle, which holds because
@@ -238,10 +238,10 @@ def prove(name, case, rtl, work_root, budget):
     mutated = rtl
     if "mutant" in case:
         mutated = work / "rtl_mutant"
-        status = run([sys.executable, str(HERE / "mutate.py"), *case["mutant"], str(rtl), str(mutated)],
+        status = run([sys.executable, str(HERE / "mutant_apply.py"), *case["mutant"], str(rtl), str(mutated)],
                      work / "mutate.log", work, 60)
         if status != 0:
-            return "error", f"mutate.py exit {status}, see {work / 'mutate.log'}"
+            return "error", f"mutant_apply.py exit {status}, see {work / 'mutate.log'}"
     start = time.time()
     try:
         if case["kind"] == "equivalence":

@@ -1152,7 +1152,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      // counters survive a snapshot and sticky errors clear
      for (int i = 0; i < PORTS; i++) begin
        xbar_cell item;
-@@ -2155,9 +2648,11 @@
+@@ -2208,9 +2701,11 @@
      // Cycle limits per run, about twice what each needs
      case (test_name)
        "sustained": watchdog_cycles = 30000;

@@ -33,7 +33,7 @@ endef
 
 .PHONY: bench bench-verilator bench-sim bench-ipb2 bench-long
 
-bench: bench-verilator bench-sim
+bench: bench-verilator bench-sim bench-bound
 
 # FILE LISTS
 $(BENCH_DIR)/plane.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CHECKS) $(PACKAGE)
@@ -90,6 +90,60 @@ bench-sim: $(BENCH_DIR)/plane.f $(BENCH_DIR)/tile.f
 	@grep -h '^reservations' $(BENCH_DIR)/sim/starve.log
 	@grep -h '^credit loop' $(BENCH_DIR)/sim/single.log
 	@! ls $(BENCH_DIR)/sim/*.failed > /dev/null 2>&1
+
+# BOUND RUNS
+# Runs that need the checks bound into the plane, the counter seeds among them, so that they stay
+# off the sign-off's list. Both simulators run them.
+BOUND_RUNS := $(shell sed -n '/^xbar_tb bound$$/,/^$$/s/^+test=//p' tb/runs.txt)
+
+.PHONY: bench-bound
+bench-bound: $(BENCH_DIR)/vl/obj/Vxbar_tb $(BENCH_DIR)/plane.f
+	@mkdir -p $(BENCH_DIR)/bound
+	@rm -f $(BENCH_DIR)/bound/*.failed
+	@for run in $(BOUND_RUNS); do \
+	  $(call bench_run,$(BENCH_DIR)/vl/obj/Vxbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/bound/$$run-vl.log); \
+	  $(call bench_run,$(SIM_RUN) $(SIM_THREADS) $(SIM_FILE_LIST) $(BENCH_DIR)/plane.f $(SIM_TOP) xbar_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/bound/$$run-sim.log); \
+	done
+	@! ls $(BENCH_DIR)/bound/*.failed > /dev/null 2>&1
+
+# The same runs on the ECO's patched copies, in the ECO's bench folder
+.PHONY: bench-bound-eco
+bench-bound-eco: eco-sources
+	@$(MAKE) --no-print-directory bench-bound $(ECO_BENCH_VARS)
+
+# MUTANT SURVIVORS
+# Survivors 1, 2 and 5 of the sign-off's draw change no output, which tb/mutant_proofs.py proves on
+# the RTL of either level. Survivor 8 needs 2^27 drops, and the counter run catches it on a copy of
+# the RTL with the mutant applied, where it must fail on the drop counter's read.
+MUTANT_DIR   ?= $(BUILD)/mutants
+MUTANT_LEVEL ?= 21
+mutant_rtl_21  := rtl
+mutant_rtl_eco := $(BUILD)/eco/rtl
+mutant_tb_21   := tb
+mutant_tb_eco  := $(BUILD)/eco/tb
+MUTANT_RTL = $(mutant_rtl_$(MUTANT_LEVEL))
+MUTANT_TB  = $(mutant_tb_$(MUTANT_LEVEL))
+MUTANT_COPY = $(MUTANT_DIR)/$(MUTANT_LEVEL)/drop_bit
+
+.PHONY: mutant-proofs mutant-catch
+mutant-proofs: $(if $(filter eco,$(MUTANT_LEVEL)),$(BUILD)/eco/sources.done)
+	@mkdir -p $(MUTANT_DIR)/$(MUTANT_LEVEL)
+	@python3 -B tb/mutant_proofs.py --rtl $(MUTANT_RTL) --work $(MUTANT_DIR)/$(MUTANT_LEVEL)/proofs --jobs $(THREADS) \
+	    > $(MUTANT_DIR)/$(MUTANT_LEVEL)/proofs.log 2>&1; status=$$?; cat $(MUTANT_DIR)/$(MUTANT_LEVEL)/proofs.log; exit $$status
+
+mutant-catch: $(if $(filter eco,$(MUTANT_LEVEL)),$(BUILD)/eco/sources.done)
+	@rm -rf $(MUTANT_COPY)
+	python3 -B tb/mutant_apply.py drop_bit $(MUTANT_RTL) $(MUTANT_COPY)/rtl
+	@if $(MAKE) --no-print-directory bench-bound BENCH_DIR=$(MUTANT_COPY)/bench PACKAGE=$(MUTANT_COPY)/rtl/xbar_pkg.sv \
+	        BENCH_RTL="$(filter-out $(MUTANT_COPY)/rtl/xbar_pkg.sv,$(patsubst $(MUTANT_RTL)/%,$(MUTANT_COPY)/rtl/%,$(sort $(wildcard $(MUTANT_RTL)/*.sv)))) models/fakeregfile_64x64.sv" \
+	        BENCH_TB="$(addprefix $(MUTANT_TB)/,xbar_tb_pkg.sv xbar_ref_model.sv xbar_linecard.sv xbar_apb_master.sv xbar_tb.sv)" \
+	        BENCH_CHECKS=$(MUTANT_TB)/xbar_plane_checks.sv > $(MUTANT_COPY)/bench.log 2>&1; then \
+	    echo "the counter run passed with bit 27 of input 6's drop counter stuck at 0"; exit 1; \
+	fi
+	@for log in $(MUTANT_COPY)/bench/bound/counters-vl.log $(MUTANT_COPY)/bench/bound/counters-sim.log; do \
+	    grep -m 1 'DROPPED\[6\]' $$log || { echo "$$log: the run failed, but not on input 6's drop counter"; exit 1; }; \
+	done
+	@echo "survivor 8 caught by the counter run in both simulators"
 
 # TWO INPUTS PER BUFFER
 # Release 1.0's configuration, built from a copy of the package with the other value of the

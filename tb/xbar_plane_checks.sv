@@ -138,3 +138,37 @@ bind xbar_plane xbar_plane_checks u_checks (
   .tile_rst_n      (tile_rst_n),
   .reserve_request (reserve_request)
 );
+
+// COUNTER SEEDS
+// Legal traffic needs 2^27 events or more to carry a counter into its top bits, far beyond the time
+// of any short run. This sets every accepted, dropped and sent counter of the core to one value in
+// a quiet cycle, when no counter moves, so that the counter run can carry them past bits 27 and 31
+// with a few cells and read them at the ports. The force covers one rising edge and is released
+// before the next, and the counters count on from the value.
+module xbar_counter_seeds
+  import xbar_pkg::*;
+  import xbar_tb_pkg::*;
+(
+  input logic clk
+);
+
+  initial counter_seeding = 1;
+
+  always @(negedge clk) begin
+    if (counter_seed_request) begin
+      force u_control.u_core_regs.accepted = {PORTS{counter_seed}};
+      force u_control.u_core_regs.dropped = {PORTS{counter_seed}};
+      force u_control.u_core_regs.sent = {PORTS{counter_seed}};
+      @(negedge clk);
+      release u_control.u_core_regs.accepted;
+      release u_control.u_core_regs.dropped;
+      release u_control.u_core_regs.sent;
+      counter_seed_request = 0;
+    end
+  end
+
+endmodule
+
+bind xbar_plane xbar_counter_seeds u_counter_seeds (
+  .clk (clk)
+);

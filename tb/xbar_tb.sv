@@ -2137,6 +2137,59 @@ module xbar_tb;
     end
   endtask
 
+  // COUNTER CARRIES
+  // The seeding that make bench binds in sets every counter two events short of a carry into bit
+  // 27 and then into bit 32, which traffic would need 2^27 drops to reach. Snapshots read the seeded
+  // values, and again once a flood of lone SOCs, then cells to every output, have carried each
+  // counter over. The run must fail where the seeding is not bound.
+  task automatic seed_counters(logic [31:0] value);
+    wait_cycles(4);
+    counter_seed = value;
+    counter_seed_request = 1;
+    while (counter_seed_request) @(posedge clk);
+    for (int i = 0; i < PORTS; i++) begin
+      model.accepted[i] = value;
+      model.dropped[i] = value;
+      model.sent[i] = value;
+    end
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] seeds [2] = '{32'h0800_0000 - 2, 32'hFFFF_FFFF - 1};
+    bit short;
+
+    power_up();
+    set_turnaround(1, 1);
+    idle_snapshot();
+    if (!counter_seeding) begin
+      fail("the counter run needs the counter seeding that make bench binds into the plane");
+      return;
+    end
+    foreach (seeds[k]) begin
+      seed_counters(seeds[k]);
+      idle_snapshot();
+      flooding = '1;
+      do begin
+        @(posedge clk);
+        short = 0;
+        for (int i = 0; i < PORTS; i++) begin
+          if (32'(model.dropped[i] - seeds[k]) < 8) short = 1;
+        end
+      end while (short);
+      flooding = '0;
+      wait_cycles(2);
+      model.flood_end();
+      for (int i = 0; i < PORTS; i++) begin
+        for (int n = 0; n < 3; n++) begin
+          void'(linecard[i].add_cell((i + n) % PORTS));
+        end
+      end
+      drain(2000);
+      idle_credit_check();
+      idle_snapshot();
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2177,6 +2230,7 @@ module xbar_tb;
       "apb":       test_apb();
       "starve":    test_starve();
       "drops":     test_drops();
+      "counters":  test_counters();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

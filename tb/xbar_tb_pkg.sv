@@ -68,4 +68,11 @@ package xbar_tb_pkg;
     endfunction
   endclass
 
+  // COUNTER SEEDS
+  // The counter run asks the bound checks to set every event counter of the core to counter_seed,
+  // and they clear the request once the counters hold it.
+  bit counter_seeding = 0;          // the seeding is bound in
+  bit counter_seed_request = 0;
+  logic [31:0] counter_seed = '0;
+
 endpackage

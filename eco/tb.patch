@@ -1,6 +1,6 @@
 diff -ruN a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt	2026-12-25 03:53:31.296203581 +0000
-+++ b/tb/runs.txt	2026-12-25 03:53:31.540619098 +0000
+--- a/tb/runs.txt
++++ b/tb/runs.txt
 @@ -5,11 +5,11 @@
  +test=payload
  +test=errors
@@ -17,8 +17,8 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
  
  xbar_tile_tb
 diff -ruN a/tb/xbar_plane_checks.sv b/tb/xbar_plane_checks.sv
---- a/tb/xbar_plane_checks.sv	2026-12-24 21:11:49.633813079 +0000
-+++ b/tb/xbar_plane_checks.sv	2026-12-24 21:33:10.625434367 +0000
+--- a/tb/xbar_plane_checks.sv
++++ b/tb/xbar_plane_checks.sv
 @@ -49,6 +49,58 @@
      end
    end
@@ -79,8 +79,8 @@ diff -ruN a/tb/xbar_plane_checks.sv b/tb/xbar_plane_checks.sv
    for (genvar g = 0; g < BUFFERS; g++) begin : g_group_count
      logic [PORTS-1:0] reserved_before = '0;
 diff -ruN a/tb/xbar_ref_model.sv b/tb/xbar_ref_model.sv
---- a/tb/xbar_ref_model.sv	2026-12-24 21:11:49.633862461 +0000
-+++ b/tb/xbar_ref_model.sv	2026-12-24 22:27:20.760394616 +0000
+--- a/tb/xbar_ref_model.sv
++++ b/tb/xbar_ref_model.sv
 @@ -12,7 +12,7 @@
    localparam logic [11:0] ADDR_ACCEPTED = 12'h100;
    localparam logic [11:0] ADDR_DROPPED = 12'h120;
@@ -470,8 +470,8 @@ diff -ruN a/tb/xbar_ref_model.sv b/tb/xbar_ref_model.sv
          if (data !== 0) fail($sformatf("SNAPSHOT reads %h, expected 0", data));
        end else if (addr == ADDR_STATUS) begin
 diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
---- a/tb/xbar_tb.sv	2026-12-24 21:11:49.633926561 +0000
-+++ b/tb/xbar_tb.sv	2026-12-25 00:30:25.422853865 +0000
+--- a/tb/xbar_tb.sv
++++ b/tb/xbar_tb.sv
 @@ -123,6 +123,8 @@
    longint pulse_first [PORTS] = '{default: 0};
    longint pulse_last [PORTS] = '{default: 0};
@@ -1170,7 +1170,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      // counters survive a snapshot and sticky errors clear
      for (int i = 0; i < PORTS; i++) begin
        xbar_cell item;
-@@ -2208,9 +2701,11 @@
+@@ -2261,9 +2754,11 @@
      // Cycle limits per run, about twice what each needs
      case (test_name)
        "sustained": watchdog_cycles = 30000;
@@ -1184,8 +1184,8 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        "drops":     watchdog_cycles = (64'd1 << 27) + 100000;
        default:     watchdog_cycles = 20000;
 diff -ruN a/tb/xbar_tb_pkg.sv b/tb/xbar_tb_pkg.sv
---- a/tb/xbar_tb_pkg.sv	2026-12-24 21:11:49.634020106 +0000
-+++ b/tb/xbar_tb_pkg.sv	2026-12-24 21:24:14.093899634 +0000
+--- a/tb/xbar_tb_pkg.sv
++++ b/tb/xbar_tb_pkg.sv
 @@ -18,6 +18,11 @@
    int reservations_ahead_worst = 0; // most other members reserved during one such wait
    int limit_at_grant = 0;           // waits that reached the limit in the cycle of their grant

@@ -49,9 +49,12 @@ si-change-checked: si-change-list
 	@echo "xbar_plane_si: the committed change list is the one derived from this build"
 
 # LAYOUT STAGES OF THE CROSSTALK ECO
-# The ECO changes no function, so its synthesized netlist is release 2.2's.
+# The ECO changes no function, so its synthesized netlist is release 2.2's,
+# with the stages of that synthesis, which the equivalence proof reads.
 $(SI)/1_synth.v: $(ECO)/1_synth.v
-	@mkdir -p $(@D)
+	@mkdir -p $(@D)/reports
+	@rm -rf $(@D)/reports/synth_stages
+	@cp -r $(ECO)/reports/synth_stages $(@D)/reports/
 	@cp $< $@
 
 $(SI)/8_0_si_start.odb: $(ECO)/6_1_finish.odb
@@ -179,7 +182,7 @@ $(SI)/out/handoff.done: $(SI)/out/layout.gds $(SI)/out/views.done $(SI)/frozen.c
 $(SI)/equiv.inputs: FORCE $(ECO_SOURCES)/sources.done
 	$(call stamp,tools/equiv.tcl $(SI_SETTINGS) $(ECO_RTL),$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_BUDGET))
 
-$(SI)/equiv.proved: $(SI)/equiv.inputs $(SI)/6_1_finish.v
+$(SI)/equiv.proved: $(SI)/equiv.inputs $(SI)/6_1_finish.v $(SI)/1_synth.v
 	@echo "xbar_plane_si: equivalence of the routed netlist"
 	@rm -f $@
 	@$(EQUIV_RUN) flow/xbar_plane_si.cfg.tcl $(SI)/6_1_finish.v $(SI)/equiv $(THREADS) $(EQUIV_BUDGET) \

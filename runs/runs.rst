@@ -393,3 +393,13 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 4,768.2 (cells)
+   * - M4
+     - plane
+     - proofs of mutant survivors 1, 2 and 5 (no output changes) and the
+       counter run that catches survivor 8, on both planes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -142,7 +142,17 @@ Open:
   Validation is against the flat check in the router's timer; the judgement
   takes the lower of both (specification, section Release 2.3 crosstalk
   ECO).
-- **Mutant survivors.** Four of the plane's 30 drawn mutants survive on the patched RTL and bench of release 2.2 (runs M2, R7); proofs and better tests are in work.
+- **Mutant survivors.** The sign-off still counts four survivors of the
+  plane's 30 drawn mutants (26 of 30, and 20 of 20 in control logic), on
+  both planes. Three can't change any output, and each now has a proof from
+  zeros: tile 3's reset pipeline copy on the inverted clock, bit 0 of group
+  1's pointer increment (a credit-balance invariant keeps the count in 0 to
+  2), and input 4's spine-valid reset. The fourth, bit 27 of a drop counter,
+  shows after 2^27 drops; `make bench` now catches it with a counter run
+  that seeds the counters for one edge and carries them past bits 27 and 31
+  by legal traffic. That run reaches inside the design, so it stays off the
+  sign-off's list, and the sign-off's own proofs of the other three time
+  out (run M4). These tests and proofs came after the release commit.
 - **Rule deck windows.** Four drc draws on the 2.3 plane (the default and seeds 101 to 103) read 355 of its 800 windows; 445 are unread.
 - **Capture-band registers.** The tiles' capture registers draw 10.39 mW of
   the sustained power and load every cycle. Gating them by the destination

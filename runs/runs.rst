@@ -403,3 +403,24 @@ mode, in ps. Records of each run are beside this table.
      - not run
      - not run
      - not run
+   * - C5
+     - all
+     - ``.ci/run`` from a clean clone of commit 2842f2c with an emptied
+       environment, beside run R8's first start, exit 0 in 1,211 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R8
+     - all
+     - ``make signoff SIGNOFF_OPTIONS=--release`` from an empty build
+       folder, release 2.3 (commit b760fdf): both tiles, release 2.2's plane
+       and the crosstalk ECO's plane, SIGNOFF PASS at all four
+     - +122.5 tile, +22.5 plane 2.2, +0.1 plane 2.3; judged -502.9
+     - 0
+     - +1.9, +2.6 and +5.5 at FF; judged -0.7 at FF
+     - 0
+     - 0 judged
+     - 1,380.5 and 4,768.2 (cells)

@@ -18,9 +18,11 @@ The plane of release 2.3 (left, 100 x 800 um), with the cells that the
 crosstalk ECO made or resized in red and the nets that it routed again in
 blue, and one tile (right, 29.052 x 90.5 um), routed.
 
-This is release 2.3. Its figures come from commit 2842f2c, rebuilt from an
-empty build folder by `make signoff` in run R8; later commits change records
-and documents only. Run names refer to the records in `runs/`. Release 2.3
+This is release 2.3. Its figures come from commit b760fdf, rebuilt from an
+empty build folder by `make signoff` in run R8, with the fix of commit
+5dbc8d2 to one own check's recipe (the R8 record says how). Later commits
+add the mutant survivors' proofs and counter run to the bench (run M4), and
+records and documents. Run names refer to the records in `runs/`. Release 2.3
 is a crosstalk ECO on release 2.2's routed plane (`xbar_plane_si`) and on
 release 2.1's routed tile (`xbar_tile_si`), both as `make` still rebuilds
 them. Release 2.2 (commit eb9c0df, run R7) is the functional ECO on release
@@ -32,25 +34,25 @@ buffer, commit 18a7646, run R4) is still built by `make INPUTS_PER_BUFFER=2`
 
 | target | limit | tile (release 2.3) | plane (release 2.3) | run |
 | --- | --- | --- | --- | --- |
-| sign-off command | SIGNOFF PASS, `--release` | `xbar_tile_si` PASS (run of record: 28 checks, T8); release 2.1's tile PASS (R7: 27 checks) | `xbar_plane_si` PASS (28 of 30 checks on the first build, X3; run R8 pending); release 2.2's plane (the ECO's start) PASS (R7: 30 checks) | R8 |
+| sign-off command | SIGNOFF PASS, `--release` | `xbar_tile_si` PASS, 28 checks; release 2.1's tile PASS, 27 checks | `xbar_plane_si` PASS, 30 checks; release 2.2's plane (the ECO's start) PASS, 30 checks | R8 |
 | core clock | 1.0 GHz at SS | setup +122.5 ps | setup +0.1 ps (release 2.2: +22.5) | R8 |
 | hold, every corner | 0 ps or more | +1.9 ps at FF | +5.5 ps at FF | R8 |
 | crosstalk: judged setup at SS, both modes | 0 ps or more | | **missed**: -502.9 ps func (1,387 endpoints), -11.8 ps shift (release 2.2: -505.6, -13.6) | X3, R8 |
 | crosstalk: judged hold at SS, TT, FF, both modes | 0 ps or more | | +13.0, +5.3, **-0.7** ps func (9 endpoints at FF); +13.0, +5.3, +0.1 ps shift (release 2.2: -32.4 at FF) | X3, R8 |
 | crosstalk: skew; insertion to port registers | 100 ps; 350 ps at SS | | 43.7 ps; 348.4 ps | R8 |
 | crosstalk check: terms off against flat, per endpoint | 0.5 ps on 1,000 worst setup and hold endpoints | | 0.00 ps in all twelve sets | R8 |
-| hold buffers in the plane | 9,000 at most | 437 | 5,901 (release 2.2: 5,542) | R8 |
+| hold buffers in the plane | 9,000 at most | 437 | 5,901: 5,542, the ECO's 311 delay cells and the tiles' 48 (release 2.2: 5,542) | R8 |
 | placed logic cells in the plane | 90,000 at most | 6,015 | 85,605 (release 2.2: 85,246) | R8 |
 | sustained standard-cell power | 46.0 mW at most | | 45.70 mW (release 2.2: 44.77) | R8 |
-| ECO goals: cells added, removed, moved, resized; nets routed again | plane 793, 0, 3,067, 3,067; 9,208. Tile 6, 0, 0, 0; 534 | 6, 0, 0, 0; 13 | plane 311, 0, 632, 2,758; 4,294 (first build, X3) | R8 |
+| ECO goals: cells added, removed, moved, resized; nets routed again | plane 793, 0, 3,067, 3,067; 9,208. Tile 6, 0, 0, 0; 534 | 6, 0, 0, 0; 13 | 311, 0, 632, 2,758; 4,900 | R8 |
 | ECO: no cell outside the change list moves, no SRAM or port changes | frozen ports, pins, pin order, outline, clock tree, placement | PASS | PASS (632 moved drivers excepted) | R8 |
 | sustained throughput | 125 cells per 1000 cycles per output | 125.0 | 125.0 | bench `+test=sustained`, R8 |
-| clock insertion | 600 ps across the hierarchy | 120.2 ps inside | 360.8 ps with crosstalk (X3) | R8 |
-| insertion to port registers | 350 ps (200 to the tile pin, 150 inside) | | 348.4 ps with crosstalk (X3) | R8 |
-| clock skew | 100 ps across the hierarchy | 6.7 ps | 43.7 ps with crosstalk (X3) | R8 |
-| mutants caught | 85% all, 70% control | 100%, 100% | 86.7%, 100% on the first build (X3) | R8 |
+| clock insertion | 600 ps across the hierarchy | 120.2 ps inside | 351.2 ps flat; 360.8 ps with crosstalk | R8 |
+| insertion to port registers | 350 ps (200 to the tile pin, 150 inside) | | 335.8 ps flat, 348.4 ps with crosstalk; tile pins 189.3 to 198.1 ps | R8 |
+| clock skew | 100 ps across the hierarchy | 6.7 ps | 33.3 ps flat, 43.7 ps with crosstalk | R8 |
+| mutants caught | 85% all, 70% control | 100%, 100% | 86.7%, 100% (patched RTL and bench) | R8 |
 | SLVT share | 35% of cells at most | 2.3% | 12.5% | R8 |
-| static IR at the virus load | 0.8% tile, 1.6% top | 0.22% VDD, 0.24% VSS alone (R7) | sign-off PASS at 1.6% (first build, X3); own maps not yet run | R8 |
+| static IR at the virus load | 0.8% tile, 1.6% top | 0.26% VDD, 0.30% VSS in context (own maps) | 1.00% VDD, 1.23% VSS; own maps 1.21% VDD, 1.10% VSS | R8 |
 | virus against sustained power | virus at least sustained | | 67.09 against 45.70 mW of standard cells, ratio 1.47 | R8 |
 | tile outline | about 3:1 (2.7 to 3.3) at 52% | 29.052 x 90.5 um, 3.12:1 | | T7, R8 |
 | die area (goals) | tile at most 2,629.3, plane 80,000 um2 | 2,629.2 | 80,000 | R8 |
@@ -109,8 +111,9 @@ Closed:
 - Release 2.2's plane and release 2.1's tile and plane still build from
   this checkout, and `make handoff` gathers release 2.3's tile and plane
   beside them.
-- CI passes from a clean clone with an empty HOME in (run C5 pending), while the
-  sign-off ran beside it (run C5).
+- CI passes from a clean clone with an empty HOME in 1,211 s (20 minutes), at commit
+  2842f2c, whose CI targets are the release commit's, while the sign-off
+  ran beside it (run C5).
 
 Open:
 
@@ -153,7 +156,10 @@ Open:
   by legal traffic. That run reaches inside the design, so it stays off the
   sign-off's list, and the sign-off's own proofs of the other three time
   out (run M4). These tests and proofs came after the release commit.
-- **Rule deck windows.** Four drc draws on the 2.3 plane (the default and seeds 101 to 103) read 355 of its 800 windows; 445 are unread.
+- **Rule deck windows.** The drc check reads 160 of the plane's 800 windows a draw. On
+  release 2.3's layout the default draw and seeds 101 to 103 passed with no
+  marker judged and read 355 windows together; 445 were read by none of
+  them, so a marker there would go unseen (run R8).
 - **Capture-band registers.** The tiles' capture registers draw 10.39 mW of
   the sustained power and load every cycle. Gating them by the destination
   match changes the plan's capture stage and needs a design review; it was
@@ -218,7 +224,7 @@ named, with their versions, in [tools/README.rst](tools/README.rst).
 | `make excerpt EXCERPT_LOG=... EXCERPT_TITLE=...` | the check lines of a sign-off log for a run record, with paths relative to the project |
 
 `build/` may be a link to a cache folder. Stages are redone when the content
-of their inputs changes. CI took (run C5 pending) from a clean clone while a sign-off
+of their inputs changes. CI took 1,211 s (20 minutes) from a clean clone while a sign-off
 ran beside it (run C5).
 
 ## Documents

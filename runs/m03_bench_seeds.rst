@@ -152,12 +152,12 @@ patched bench (apb and resets on seeds 2 and 4 of 1 to 4).
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (not applicable in the worktree, which has no locked copy beside it; line shortened)
    PASS  design       14 of 14 items passed, 4 s
    PASS  bench        16 of 16 items passed, 723 s
    SIGNOFF PARTIAL xbar_plane_eco (not signed off): 2 passed; not applicable: lock; ...
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (not applicable in the worktree, which has no locked copy beside it; line shortened)
    PASS  design       14 of 14 items passed, 5 s
    PASS  bench        16 of 16 items passed, 60 s
    SIGNOFF PARTIAL xbar_plane (not signed off): 2 passed; not applicable: lock; ...

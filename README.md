@@ -16,7 +16,8 @@ function.
 
 The plane of release 2.3 (left, 100 x 800 um), with the cells that the
 crosstalk ECO made or resized in red and the nets that it routed again in
-blue, and one tile (right, 29.052 x 90.5 um), routed.
+blue, and one tile (right, 29.052 x 90.5 um), routed, as release 2.1 drew
+it; the tile's ECO adds six delay cells beside six scan flops (run T8).
 
 This is release 2.3. Its figures come from commit b760fdf, rebuilt from an
 empty build folder by `make signoff` in run R8, with the fix of commit

@@ -158,10 +158,14 @@ Rule deck
 ---------
 
 The drc check ran on release 2.3's plane with the default draw in R8 and,
-in folders of their own on run X3's identical layout, with further seeds;
-the windows read are counted by the cell layers of each draw's window files
-(``runs/x03_crosstalk_eco.rst`` gives the command). See the README for the
-windows read and left unread.
+each in a folder of its own and four at a time, with the default draw and
+seeds 101 to 107 on run X3's layout, which is the same (same DEF, GDS equal
+by ``strmcmp``): ``signoff run signoff/xbar_plane_si.toml --only drc --seed N
+-j 2 --out FOLDER``. Every draw passed with no marker judged. Counted by
+the cell layers of each draw's window files, the eight draws read 450 of
+the plane's 800 windows, and 350 were read by none. The draws took 25 to 43
+minutes each beside other runs, so the 40 draws that the plan allowed did
+not fit.
 
 What was not run
 ----------------

@@ -158,9 +158,11 @@ Open:
   sign-off's list, and the sign-off's own proofs of the other three time
   out (run M4). These tests and proofs came after the release commit.
 - **Rule deck windows.** The drc check reads 160 of the plane's 800 windows a draw. On
-  release 2.3's layout the default draw and seeds 101 to 103 passed with no
-  marker judged and read 355 windows together; 445 were read by none of
-  them, so a marker there would go unseen (run R8).
+  release 2.3's layout the default draw and seeds 101 to 107, each in its
+  own folder and four at a time, passed with no marker judged and read 450
+  windows together; 350 were read by none of them, so a marker there would
+  go unseen. The 40 draws that the plan allowed did not fit in the time
+  (run R8).
 - **Capture-band registers.** The tiles' capture registers draw 10.39 mW of
   the sustained power and load every cycle. Gating them by the destination
   match changes the plan's capture stage and needs a design review; it was

@@ -92,9 +92,9 @@ if {[info exists ::env(ENDPOINTS)]} {
 # The late arrival, derates included, at the clock pin of every clk register
 # of both levels and of the SRAMs. Port registers launch to an output port or
 # a spine pin of a tile, or capture from an input port, wherever they sit.
-# A register behind a clock gate whose test enable is held at 1, as in shift
-# mode, gets no rising edge in this timer and no arrival. Such pins are
-# counted and left out.
+# A register that gets no clock arrival here, such as one behind a clock gate
+# whose test enable the constraints hold at 1, is untimed: such pins are
+# counted, and any one of them fails the check.
 proc arrivals {pins} {
     global unclocked
     set found {}
@@ -142,6 +142,12 @@ dict for {pin time} $all {
 }
 lappend lines [format "INFO %d register clock pins with an arrival, %d in the tiles, %d on port paths; %d without" \
     [dict size $all] [dict size $tile_registers] [dict size $ports] $without_arrival]
+set pass [expr {$without_arrival == 0 && [dict size $all] > 0}]
+if {!$pass} {
+    set failed 1
+}
+lappend lines [format "%s %-30s %8d, limit %5d  of %d register clock pins" [expr {$pass ? "PASS" : "FAIL"}] \
+    "registers without a clock" $without_arrival 0 [llength $register_pins]]
 # A tile's clk pin is a hierarchical pin here, which carries no arrival, so
 # the earliest cell input on its net inside the tile stands for it.
 foreach tile $tiles {

@@ -22,8 +22,13 @@ set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # MODE
-# Shift mode: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_en at no constant. It is the test enable of every
+# clock gate as well as the scan flops' select, and a constant 1 on a gate's
+# test enable stops the timer's clock at that gate, which would leave the
+# registers behind it untimed. Left free, scan_en is timed from its port to
+# every scan flop and clock gate against the budget below, every scan hop is
+# timed, gated or not, and the functional paths are timed at the shift
+# period as well.
 
 # DERATES
 set_timing_derate -early [expr {1.0 - $derate}] -cell_delay

@@ -191,14 +191,15 @@ if [ $$status -ne 0 ]; then echo "$(1): flat timing fails"; exit 1; fi
 @mv $@.new $@
 endef
 
-$(PLANE)/reports/hierarchy.rpt: $(PLANE)/6_1_finish.odb $(TILE_ROUTED) checks/hierarchy_timing.tcl
+$(PLANE)/reports/hierarchy.rpt: $(PLANE)/6_1_finish.odb $(TILE_ROUTED) checks/hierarchy_timing.tcl $(call constraints,xbar_plane)
 	$(call flat_timing,xbar_plane,$(PLANE),flow/xbar_plane.cfg.tcl)
 
-$(ECO_DIR)/reports/hierarchy.rpt: $(ECO_DIR)/6_1_finish.v $(ECO_DIR)/6_1_finish.spef $(TILE_ROUTED) checks/hierarchy_timing.tcl
+$(ECO_DIR)/reports/hierarchy.rpt: $(ECO_DIR)/6_1_finish.v $(ECO_DIR)/6_1_finish.spef $(TILE_ROUTED) checks/hierarchy_timing.tcl \
+        $(call constraints,xbar_plane)
 	$(call flat_timing,xbar_plane_eco,$(ECO_DIR),$(ECO_CHECK_SETTINGS))
 
 # The check must fail on a netlist whose tile 3 takes its clock through a
-# string of buffers.
+# string of buffers, and on constraints that leave registers unclocked.
 .PHONY: check-hierarchy-fails
 check-hierarchy-fails: $(PLANE)/6_1_finish.odb $(TILE_ROUTED)
 	@mkdir -p $(PLANE)/tests
@@ -209,6 +210,19 @@ check-hierarchy-fails: $(PLANE)/6_1_finish.odb $(TILE_ROUTED)
 	@grep -q '^FAIL skew across the hierarchy' $(PLANE)/tests/late_tile_clock.rpt \
 	    || { echo "late_tile_clock: the flat timing check failed for another reason"; tail -n 5 $(PLANE)/tests/late_tile_clock.log; exit 1; }
 	@echo "late_tile_clock: flat timing check fails as it must:"; grep '^FAIL' $(PLANE)/tests/late_tile_clock.rpt
+
+# It must also fail on shift-mode constraints that hold scan_en at 1: scan_en
+# is the test enable of the tiles' clock gates, whose registers then get no
+# clock in the timer.
+	@{ cat constraints/xbar_plane.shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
+	    > $(PLANE)/tests/scan_en_held.sdc
+	@if $(call hierarchy_env,$(PLANE)/6_1_finish.v,shift,slow) SDC=$(PLANE)/tests/scan_en_held.sdc \
+	        REPORT=$(PLANE)/tests/scan_en_held.rpt $(STA_RUN) checks/hierarchy_timing.tcl \
+	        > $(PLANE)/tests/scan_en_held.log 2>&1; then \
+	    echo "scan_en_held: the flat timing check passed registers without a clock"; exit 1; fi
+	@grep -q '^FAIL registers without a clock' $(PLANE)/tests/scan_en_held.rpt \
+	    || { echo "scan_en_held: the flat timing check failed for another reason"; tail -n 5 $(PLANE)/tests/scan_en_held.log; exit 1; }
+	@echo "scan_en_held: flat timing check fails as it must:"; grep '^FAIL' $(PLANE)/tests/scan_en_held.rpt
 
 # VT MIX
 $(PLANE)/reports/vt_mix.rpt: $(PLANE)/6_1_finish.odb checks/vt_mix.tcl

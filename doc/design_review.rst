@@ -133,8 +133,9 @@ Findings
        corner drift and view offsets were not budgeted.
      - Medium
      - Skew is split 30 ps in the tile, 40 ps at the top and 30 ps for level
-       matching and drift. Clock gates sit at trunk taps, the SRAM clock pins
-       come off the macro tree, and the tile's views are written per corner
+       matching and drift. The top has no clock gate, so the only clock gates
+       are the tiles' (their beat registers), the SRAM clock pins come off the
+       macro tree, and the tile's views are written per corner
        without a driving cell.
      - Hierarchy skew and insertion script at SS and FF after the top's clock
        tree
@@ -296,12 +297,13 @@ and sign-off checks those of the level ``xbar_plane_eco``.
        without the stop, for a linecard that keeps to its credits)
    * - E4
      - Copying only the fan-in cones of registers, and clocking new flops from
-       an ungated leaf, misses endpoints and load enables. Synthesis puts the
-       eight new bits of the core copy behind the clock gate of the input
-       enables, so that gate is their only load enable. Clocked from an
-       ungated leaf, they would sample the ``pclk`` data register in every
-       cycle, before the request is synchronized, and an SOC could be dropped
-       by a disable that the core has not yet seen. The SRAM write enable of
+       an ungated leaf, misses endpoints and load enables. The eight new bits
+       of the core copy load through the same recirculating load mux as the
+       input enables, enabled at the synchronized request, and are clocked
+       from an ungated leaf like every top register (the top has no clock
+       gate). Copied without that mux, they would sample the ``pclk`` data
+       register in every cycle, before the request is synchronized, and an
+       SOC could be dropped by a disable that the core has not yet seen. The SRAM write enable of
        a dropped cell and any changed output port would also keep release
        2.1's logic.
      - Medium

@@ -293,9 +293,13 @@ states what a reset of one domain alone does.
 * The core leaves reset 4 ``clk`` edges after ``rst_n`` rises.
 * ``rx_credit`` is low from the assertion of ``rst_n`` until the configuration
   has reached the core again.
-* After either reset the APB side resends the whole configuration on its own,
-  and the inputs stay silent until ``CONFIG_PENDING`` clears. Software need
-  not rewrite ``INPUT_ENABLE``.
+* After either reset the APB side resends the whole configuration on its own.
+  After ``rst_n`` the inputs stay silent until ``CONFIG_PENDING`` clears, and
+  software need not rewrite ``INPUT_ENABLE``. After ``presetn`` alone the
+  traffic continues on credits already paid, ``INPUT_ENABLE`` returns to
+  0x0000_00FF, and software that had disabled inputs or outputs must write
+  ``INPUT_ENABLE`` again (interface specification, section Clocks and
+  resets).
 * Both resets should be held high during scan shift.
 
 The link resets with the core. The chip must bring the linecards' credit

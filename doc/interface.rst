@@ -311,8 +311,9 @@ inputs and the top's east strip buffers load the outputs.
 The spine carries, for each input *j*, a 69-bit beat (valid, SOC, destination,
 data). A cell is always sent as 8 consecutive beats with ``sp_valid[j]`` high,
 ``sp_soc[j]`` high on the first, and ``sp_dest[j]`` equal to the destination on
-all 8. ``sp_valid[j]`` is low between cells. Every input goes into a capture
-register with no logic in front of it. The cell belongs to this tile when the
+all 8. ``sp_valid[j]`` is low between cells unless the next cell's first beat
+follows directly. Every input goes into a capture register with no logic in
+front of it. The cell belongs to this tile when the
 captured ``sp_soc[j]`` is high and the captured ``sp_dest[j]`` equals
 ``tile_index``, and its 7 later beats follow on the next 7 cycles.
 
@@ -436,13 +437,14 @@ Every input owes its linecard credits, one per free slot. The owed count per
 input runs from 0 to 8 and is set to 8 only by ``rst_n``. Each slot that goes
 back to the free list adds one. A slot goes back when the scheduler's read of
 its cell is granted (shortly after the cell joins its VOQ, before it is read
-out) and when a broken cell is dropped. From release 2.2 a cell dropped for an
-output out of service adds one too. For the count it takes a free slot and
-returns it in the same cycle, so it is dropped this way only when a slot is
-free. A cell that found no free slot held none and returns none. Up to
-three slots return in one cycle (a read grant, a broken cell and a cell
-dropped for an output out of service), and the owed count rises by each of
-them.
+out) and when a broken cell is dropped. A slot's credit is owed from its cell's
+read grant, which is at least 6 edges before the cell's first ``tx`` beat. From
+release 2.2 a cell dropped for an output out of service adds one too. For the
+count it takes a free slot and returns it in the same cycle, so it is dropped
+this way only when a slot is free. A cell that found no free slot held none and
+returns none. Up to three slots return in one cycle (a read grant, a broken
+cell and a cell dropped for an output out of service), and the owed count rises
+by each of them.
 
 One credit is paid per cycle, as a one-cycle high pulse on ``rx_credit[i]``,
 while all of these hold:
@@ -538,6 +540,11 @@ crosspoint credit available and the output idle.
        edge that registers the first ``tx`` beat
      - 8 edges
      - none
+   * - link credit
+     - on an idle plane, a cell's last beat on ``rx_*`` in cycle *n*, its
+       credit on ``rx_credit`` in cycle *n* + 4
+     - 4
+     - none
    * - tile crossing
      - first beat on the tile's ``sp_*`` pins, same beat on ``out_*``
      - 4
@@ -573,14 +580,14 @@ requesters. A request that loses is retried the next cycle.
 
 Each input's scheduler sends one cell at a time on its spine. It picks a VOQ
 round-robin among the non-empty VOQs whose counter is above zero and not
-reserved for another input, starting after the VOQ that it picked last (VOQ 0
+reserved for another input, starting after the VOQ that was granted last (VOQ 0
 first after a core reset), and cells of one input follow each other on the
 spine without a gap.
 
 To avoid starvation inside a group, a VOQ whose head has waited 64 cycles
 (``CREDIT_WAIT_LIMIT``) for a credit reserves the counter of its output. A
-cycle counts as waiting when the VOQ is non-empty and its counter offers this
-input no credit. The reservation is taken only when the counter holds none, and
+cycle counts as waiting when the VOQ is non-empty and its counter is at 0 or
+reserved for another input. The reservation is taken only when the counter holds none, and
 the lowest input number wins when two inputs ask in one cycle. An input that
 is granted on the counter in the cycle its wait reaches 64 takes no
 reservation. While it is
@@ -667,7 +674,8 @@ place of ``OUTPUT_DISABLE``.
      - ``SNAPSHOT``
      - WO
      - 
-     - any write takes a snapshot (core-side write), reads return 0
+     - any write takes a snapshot (core-side write), reads return 0 without
+       error
    * - 0x010
      - ``ERROR``
      - RO
@@ -751,8 +759,8 @@ Every other address is unmapped. *i* and *o* run from 0 to 7.
    * - [1]
      - ``CONFIG_PENDING``
      - the configuration has not yet been sent to the core since the last
-       reset of either domain, 1 from the start of either reset until the
-       automatic resend completes
+       reset of either domain, 1 from the first ``pclk`` edge after either
+       reset falls until the automatic resend completes
    * - [31:2]
      - reserved
      - 
@@ -789,19 +797,21 @@ high. ``prdata`` is 0 for writes and for errors.
 
 * Reads of every register complete with no wait state (``pready`` high in the
   first access cycle).
-* Writes that fail complete with no wait state and ``pslverr`` high, and have
-  no effect. These are writes to a read-only register and accesses to an
-  unmapped address (which also read 0).
+* Writes to a read-only register fail: they complete with no wait state and
+  ``pslverr`` high, and have no effect.
+* Reads and writes of an unmapped address complete with no wait state,
+  ``pslverr`` high and ``prdata`` 0.
 * Writes to ``INPUT_ENABLE`` and ``SNAPSHOT`` are core-side. ``pready`` stays
   low while a request and acknowledge handshake crosses to the core and back,
   and the write completes with ``pslverr`` low when the core acknowledges. Such
   a write completes within 10 ``pclk`` cycles of its first access cycle, plus
   any wait for the automatic resend.
-* A core-side write while ``CORE_RESET`` is set completes at once with
-  ``pslverr`` high and has no effect. A core-side write that is waiting when
-  ``rst_n`` asserts is aborted and completes the same way, and the ``pclk``
-  copy of ``INPUT_ENABLE`` (both bytes) and the snapshot registers keep their
-  previous values.
+* A core-side write completes at once with ``pslverr`` high in any access
+  cycle in which ``CORE_RESET`` is set, so a write still waiting at the first
+  ``pclk`` edge after ``rst_n`` falls is aborted, and one that completes at
+  that edge has taken effect. A write that completes with ``pslverr`` high has
+  no effect: the ``pclk`` copy of ``INPUT_ENABLE`` (both bytes) and the
+  snapshot registers keep their previous values.
 
 Every write to ``INPUT_ENABLE`` is one core-side write with one handshake,
 which carries both ``ENABLE`` and ``OUTPUT_DISABLE``. A byte whose strobe is

@@ -138,9 +138,9 @@ Rotating priority alone can starve an input. In the failing case, inputs 0, 2,
 among traffic to other outputs. Input 0 takes each returned credit first,
 and input 1 asks for output 5 only once per cell time, so its cell waits for
 as long as the traffic lasts. To avoid this, each input counts the cycles in
-which a VOQ is non-empty and its counter offers this input no credit. At 64
-cycles the input reserves that counter, if it holds no reservation yet (lower
-input number first). While reserved, the counter grants only that input, and
+which a VOQ is non-empty and its counter is at 0 or reserved for another
+input. At 64 cycles the input reserves that counter, if it holds no
+reservation yet (lower input number first). While reserved, the counter grants only that input, and
 that input's scheduler picks the reserved VOQ first once the count is above
 zero. The reservation ends at that grant.
 

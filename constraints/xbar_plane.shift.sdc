@@ -84,6 +84,14 @@ set_input_delay {*}$apb -max $scan_input_delay [get_ports scan_in\[$apb_chain\]]
 set_input_delay {*}$apb -min 0 [get_ports scan_in\[$apb_chain\]]
 set_output_delay {*}$apb -max $scan_output_delay [get_ports scan_out\[$apb_chain\]]
 set_output_delay {*}$apb -min 0 [get_ports scan_out\[$apb_chain\]]
+# scan_en's budget counts from clk, and it also reaches the pclk chain's scan
+# flops, so those paths cross from clk to pclk. Their bound is one shift
+# period, not the half pclk period of the snapshot crossing below: scan_en
+# settles at the pclk chain within one shift period of the clk edge that its
+# budget counts from, so it must change at least that long before the first
+# pclk shift edge. Their hold check goes with the crossings' below.
+set scan_enable_to_apb_bound $apb_period
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] $scan_enable_to_apb_bound
 
 # RESETS
 # Each raw reset gets a delay on its own clock, so that it counts as a timed

@@ -50,13 +50,13 @@ xbar_tile,cell_area_um2,1380.14
 xbar_tile,core_area_um2,2374.29
 xbar_tile,die_area_um2,2629.21
 xbar_tile,excepted_endpoints,0
-xbar_tile,exceptions,2
+xbar_tile,exceptions,1
 xbar_tile,hold_slack_ns,0.001944
 xbar_tile,period_ns,1
 xbar_tile,power_mw,3.76643
 xbar_tile,setup_slack_ns,0.122493
 xbar_tile,synth_cells,4575
-xbar_tile,timed_endpoints,11044
+xbar_tile,timed_endpoints,13785
 xbar_tile,wire_length_um,49928.4
 xbar_tile_si,bench_output_cells_per_kcycle,125
 xbar_tile_si,bench_random_output_cells_per_kcycle,114.3
@@ -64,11 +64,11 @@ xbar_tile_si,cell_area_um2,1380.49
 xbar_tile_si,core_area_um2,2374.29
 xbar_tile_si,die_area_um2,2629.21
 xbar_tile_si,excepted_endpoints,0
-xbar_tile_si,exceptions,2
+xbar_tile_si,exceptions,1
 xbar_tile_si,hold_slack_ns,0.001943
 xbar_tile_si,period_ns,1
 xbar_tile_si,power_mw,3.76644
 xbar_tile_si,setup_slack_ns,0.122493
 xbar_tile_si,synth_cells,4575
-xbar_tile_si,timed_endpoints,11044
+xbar_tile_si,timed_endpoints,13785
 xbar_tile_si,wire_length_um,49932.7

@@ -129,18 +129,17 @@ to = ["u_control.u_apb_regs.snapshot_accepted", "u_control.u_apb_regs.snapshot_d
 reason = "the 792 snapshot bits are held in clk registers from the request until the next one, and pclk loads them once, on the edge that first sees the synchronized acknowledge"
 
 # RESETS AND ASYNCHRONOUS INPUTS
+# In both modes: shift mode times the functional paths as well.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_ctrl.u_core_sync.u_first", "u_reset_ctrl.u_core_sync.u_second", "u_reset_ctrl.u_core_pipeline.u_shared", "u_reset_ctrl.u_core_pipeline.g_copy[*].u_copy", "u_control.u_apb_regs.u_core_reset_sync.u_first"]
-modes = ["func"]
 reason = "rst_n asserts asynchronously into the core reset synchronizer and the pipeline stages behind it, which release on clk from the synchronizer's output, and sets the core-in-reset flag of the pclk side through its set synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_reset_ctrl.u_apb_sync.u_first", "u_reset_ctrl.u_apb_sync.u_second", "u_control.u_core_regs.u_apb_reset_sync.u_first", "u_control.u_core_regs.u_apb_reset_sync.u_second"]
-modes = ["func"]
 reason = "presetn asserts asynchronously into the pclk reset synchronizer, and into a clk synchronizer that tells the core the APB side is in reset"
 
 # THE ECO'S START

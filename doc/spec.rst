@@ -503,8 +503,10 @@ Clocks, modes and resets
      - 100 MHz
      - APB side of the register block, asynchronous to ``clk``
 
-In ``func`` mode ``scan_en`` is held at 0 by case analysis, and in ``shift``
-mode at 1. Timing uses 30 ps setup and 8 ps hold uncertainty and 5% early and
+In ``func`` mode ``scan_en`` is held at 0 by case analysis. In ``shift`` mode
+it is held at no value: it is timed from its port to every scan flop and
+clock gate that it reaches, every register is clocked, gated or not, and the
+functional paths are timed at the shift period as well. Timing uses 30 ps setup and 8 ps hold uncertainty and 5% early and
 late derates on cells and nets, and 10% on the SRAMs, whose Liberty is
 typical only. The SRAM read path is about 240 ps with that derate, which is an
 estimate.
@@ -811,7 +813,9 @@ strayed round the crowded channel and picked up coupling from the spine
 wires. Beside each leaf a tap buffer takes the top registers nearest to it,
 and the tree builder grows the top's local trees under the taps, so top
 registers come out about 20 ps before the tiles' registers. The top has no
-clock gates, so every clock gate of the plane is in a tile. The SRAM clock pins are hung on the register trees, so
+clock gates, so every clock gate of the plane is in a tile, and the top's
+load-enabled banks run on ungated clocks, which misses the clock gating
+target (see Targets). The SRAM clock pins are hung on the register trees, so
 that they are balanced with the registers that they exchange data with.
 
 Sign-off counts the port budgets from the mean arrival at the registers. The
@@ -1022,7 +1026,8 @@ netlist.
        share of the top's ``clk`` flops, and chain 32 holds the ``pclk`` flops
 
 ``scan_en`` gets a buffer tree, and every clock gate takes it on its test
-enable so that gated flops shift. Chain lengths come from the stitch report,
+enable so that gated flops shift. ``shift`` mode times that tree from the
+port against its budget, to the scan flops' and the clock gates' enables. Chain lengths come from the stitch report,
 and the scan shift simulation runs every chain.
 
 Verification
@@ -1498,8 +1503,16 @@ Measured values are kept in the README and the run records.
      - 100 MHz, asynchronous to ``clk``
      - sign-off timing and crossing check
    * - scan shift
-     - 100 MHz, full scan, clock gating throughout
-     - sign-off timing, ``shift``, scan shift simulation
+     - 100 MHz, full scan, every register clocked and ``scan_en`` timed in
+       ``shift`` mode
+     - sign-off timing, ``shift``; flat timing check (no register without a
+       clock); scan shift simulation
+   * - clock gating
+     - throughout: every register of the top's load-enabled banks (snapshot
+       holding and snapshot registers, event counters, both copies of
+       ``INPUT_ENABLE``, configuration data) behind a clock gate, and the
+       tiles' beat registers behind theirs
+     - clock gating count of the final netlist (``make clock-gating-eco``)
    * - uncertainty
      - setup 30 ps, hold 8 ps, hold also met at FF
      - sign-off timing

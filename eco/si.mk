@@ -223,7 +223,8 @@ SI_CHECK_VARS = ECO_DIR=$(SI) ECO_CHECK_SETTINGS=flow/xbar_plane_si.cfg.tcl OWN_
 SI_OWN_CHECKS := "check-reset-x LEVEL=plane_eco RESET_X_STAGES=6_1_finish" \
     "check-scan-shift LEVEL=plane_eco SCAN_SHIFT_STAGES=6_1_finish" \
     equiv-si coupling-si check-eco hierarchy-eco vt-mix-eco power-ratio-eco ir-maps-eco ir-hotspots-eco \
-    instance-counts-eco "channel-tracks CHANNEL_DIR=$(SI)"
+    instance-counts-eco "channel-tracks CHANNEL_DIR=$(SI)" clock-gating-eco test-clock-gating-fails \
+    check-hierarchy-fails
 
 .PHONY: coupling-si picture-si own-checks-si
 coupling-si: ; @$(MAKE) --no-print-directory $(SI)/reports/coupling.rpt

@@ -224,6 +224,47 @@ check-hierarchy-fails: $(PLANE)/6_1_finish.odb $(TILE_ROUTED)
 	    || { echo "scan_en_held: the flat timing check failed for another reason"; tail -n 5 $(PLANE)/tests/scan_en_held.log; exit 1; }
 	@echo "scan_en_held: flat timing check fails as it must:"; grep '^FAIL' $(PLANE)/tests/scan_en_held.rpt
 
+# CLOCK GATING AT THE TOP
+# The top's registers behind a clock gate, and those of its load-enabled
+# banks, against the target that every register of those banks is gated, or
+# against the figure of the pending row that lists the miss.
+CLOCK_GATING_PENDING ?= signoff/pending
+CLOCK_GATING_KEY := xbar_plane.clock_gating
+clock_gating_env = SETTINGS=$(2) NETLIST=$(1) TILE_NETLIST=$(HIERARCHY_TILE_OUT)/xbar_tile.v \
+    PENDING=$(or $(3),$(CLOCK_GATING_PENDING)) PENDING_KEY=$(CLOCK_GATING_KEY)
+
+$(ECO_DIR)/reports/clock_gating.rpt: $(ECO_DIR)/6_1_finish.v $(HIERARCHY_TILE_OUT)/xbar_tile.v checks/clock_gating.tcl \
+        $(wildcard $(CLOCK_GATING_PENDING))
+	@mkdir -p $(@D) $(ECO_DIR)/logs
+	@rm -f $@ $@.new
+	@$(call clock_gating_env,$(ECO_DIR)/6_1_finish.v,$(ECO_CHECK_SETTINGS)) REPORT=$@.new $(STA_RUN) checks/clock_gating.tcl \
+	    > $(ECO_DIR)/logs/clock_gating.log 2>&1 || { grep -v '^Warning' $(ECO_DIR)/logs/clock_gating.log | tail -n 12; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
+.PHONY: clock-gating-eco test-clock-gating-fails
+clock-gating-eco: ; @$(MAKE) --no-print-directory $(ECO_DIR)/reports/clock_gating.rpt
+
+# The count must fail with no pending row, on a netlist whose 24 holding
+# registers of the sticky errors sit behind a clock gate (another figure
+# than the row's), and on a netlist that can't be read.
+clock_gating_tests = $(ECO_DIR)/tests/clock_gating
+define clock_gating_must_fail
+	@if $(call clock_gating_env,$(2),$(ECO_CHECK_SETTINGS),$(3)) REPORT=$(clock_gating_tests)/$(1).rpt \
+	        $(STA_RUN) checks/clock_gating.tcl > $(clock_gating_tests)/$(1).log 2>&1; then \
+	    echo "$(1): the clock gating count passed"; exit 1; fi
+	@grep -q '$(4)' $(clock_gating_tests)/$(1).log \
+	    || { echo "$(1): the clock gating count failed for another reason"; grep -v '^Warning' $(clock_gating_tests)/$(1).log | tail -n 5; exit 1; }
+	@echo "$(1): the clock gating count fails as it must:"; grep '$(4)' $(clock_gating_tests)/$(1).log | head -n 1 | sed 's/^/    /'
+endef
+test-clock-gating-fails: $(ECO_DIR)/6_1_finish.v $(HIERARCHY_TILE_OUT)/xbar_tile.v checks/clock_gating.tcl
+	@rm -rf $(clock_gating_tests); mkdir -p $(clock_gating_tests)
+	@: > $(clock_gating_tests)/empty_pending
+	$(call clock_gating_must_fail,no_pending_row,$(ECO_DIR)/6_1_finish.v,$(clock_gating_tests)/empty_pending,^FAIL clock gating)
+	@python3 tests/cases/gated_errors_bank.py $(ECO_DIR)/6_1_finish.v $(clock_gating_tests)/gated_errors_bank.v
+	$(call clock_gating_must_fail,gated_errors_bank,$(clock_gating_tests)/gated_errors_bank.v,,^FAIL clock gating: 24 of)
+	$(call clock_gating_must_fail,missing_netlist,$(clock_gating_tests)/missing.v,,missing.v)
+
 # VT MIX
 $(PLANE)/reports/vt_mix.rpt: $(PLANE)/6_1_finish.odb checks/vt_mix.tcl
 	@mkdir -p $(PLANE)/reports $(PLANE)/logs

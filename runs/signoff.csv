@@ -31,19 +31,19 @@ xbar_plane_eco,timed_endpoints,31988
 xbar_plane_eco,wire_length_um,1.26885e+06
 xbar_plane_si,bench_output_cells_per_kcycle,125
 xbar_plane_si,bench_random_output_cells_per_kcycle,114.3
-xbar_plane_si,cell_area_um2,4768.04
+xbar_plane_si,cell_area_um2,4773.77
 xbar_plane_si,core_area_um2,47117.8
 xbar_plane_si,die_area_um2,80000
-xbar_plane_si,excepted_endpoints,3328
+xbar_plane_si,excepted_endpoints,5809
 xbar_plane_si,exceptions,14
 xbar_plane_si,hold_slack_ns,0.00551
-xbar_plane_si,max_delays_ns,6
+xbar_plane_si,max_delays_ns,16
 xbar_plane_si,period_ns,1
-xbar_plane_si,power_mw,133.917
-xbar_plane_si,setup_slack_ns,0.000121
+xbar_plane_si,power_mw,133.949
+xbar_plane_si,setup_slack_ns,0.000122
 xbar_plane_si,synth_cells,22767
-xbar_plane_si,timed_endpoints,31988
-xbar_plane_si,wire_length_um,1.26662e+06
+xbar_plane_si,timed_endpoints,37130
+xbar_plane_si,wire_length_um,1.26676e+06
 xbar_tile,bench_output_cells_per_kcycle,125
 xbar_tile,bench_random_output_cells_per_kcycle,114.3
 xbar_tile,cell_area_um2,1380.14

@@ -19,15 +19,15 @@ xbar_plane_eco,bench_random_output_cells_per_kcycle,114.3
 xbar_plane_eco,cell_area_um2,4667.1
 xbar_plane_eco,core_area_um2,47117.8
 xbar_plane_eco,die_area_um2,80000
-xbar_plane_eco,excepted_endpoints,3328
+xbar_plane_eco,excepted_endpoints,5809
 xbar_plane_eco,exceptions,14
 xbar_plane_eco,hold_slack_ns,0.002569
-xbar_plane_eco,max_delays_ns,6
+xbar_plane_eco,max_delays_ns,16
 xbar_plane_eco,period_ns,1
 xbar_plane_eco,power_mw,131.683
 xbar_plane_eco,setup_slack_ns,0.022541
 xbar_plane_eco,synth_cells,22767
-xbar_plane_eco,timed_endpoints,31988
+xbar_plane_eco,timed_endpoints,37130
 xbar_plane_eco,wire_length_um,1.26885e+06
 xbar_plane_si,bench_output_cells_per_kcycle,125
 xbar_plane_si,bench_random_output_cells_per_kcycle,114.3

@@ -210,7 +210,8 @@ interface specification, section Top ports:
      - 4.5 ns output delay
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk`` (``scan_in[32]`` and ``scan_out[32]`` on ``pclk``)
-     - 4.5 ns each way in shift mode, ``scan_en`` held at 0 in func mode
+     - 4.5 ns each way in shift mode, ``scan_en`` held at 0 in func mode;
+       ``scan_en`` into the ``pclk`` chain within one shift period
    * - ``rst_n``, ``presetn``
      - none
      - untimed into their synchronizers
@@ -239,14 +240,21 @@ timing of run R6 across the hierarchy gives:
 
 In ``shift`` mode the constraints time the scan ports at the 4.5 ns of the
 interface specification each way, ``scan_in[32]`` and ``scan_out[32]`` on
-``pclk`` and the others on ``clk``. In run R6 the ``clk`` chains keep at
-least 4.78 ns of setup slack at SS into the block (``scan_in[31]``) and
-4.83 ns out of it (``scan_out[20]``), and no hold check in ``shift`` mode,
-the scan ports' included, has less than 3.1 ps at FF. Chain 32 is not among the worst
-paths of the flat reports, and in run P8 it kept at least 4.37 ns of setup
-slack at SS. Inside the block the tile's own constraints take its scan
-ports after the top's wiring from the south pins, at 5.2 ns each way with a
-40 ps minimum on ``scan_in``, and at 6.5 ns on ``scan_en``.
+``pclk`` and the others and ``scan_en`` on ``clk``. ``scan_en`` is held at
+no value, so every register is clocked, gated or not, and ``scan_en`` is
+timed to every scan flop and clock gate that it reaches. It reaches the
+``pclk`` chain across from ``clk``, within one shift period: the chip must
+change ``scan_en`` at least one shift period (10 ns) before the first
+``pclk`` shift edge. In run S1, timed flat at SS, the ``clk`` chains keep
+at least 4.71 ns of setup slack into the block (``scan_in[31]``) and
+4.91 ns out of it (``scan_out[20]``), chain 32 4.97 ns in and 4.80 ns out,
+``scan_en`` 3.84 ns to the ``clk`` registers and clock gates and 3.93 ns
+into the ``pclk`` chain; at FF no hold check in ``shift`` mode has less
+than 2.6 ps, and none from a scan port less than 23.6 ps. Inside the block
+the tile's own constraints take its scan ports after the top's wiring from
+the south pins, at 5.2 ns each way with a 40 ps minimum on ``scan_in``, and
+at 6.5 ns on ``scan_en``, which reaches the tiles' pins by about 6.1 ns at
+SS.
 
 The spine and crosspoint credit wires stay inside the block and set no
 condition on the chip.

@@ -504,12 +504,12 @@ Clocks, modes and resets
      - APB side of the register block, asynchronous to ``clk``
 
 In ``func`` mode ``scan_en`` is held at 0 by case analysis. In ``shift`` mode
-it is held at no value: it is timed from its port to every scan flop and
-clock gate that it reaches, every register is clocked, gated or not, and the
-functional paths are timed at the shift period as well. Timing uses 30 ps setup and 8 ps hold uncertainty and 5% early and
-late derates on cells and nets, and 10% on the SRAMs, whose Liberty is
-typical only. The SRAM read path is about 240 ps with that derate, which is an
-estimate.
+it is held at no value: it is timed from its port to every scan flop and clock
+gate that it reaches, every register is clocked, gated or not, and the
+functional paths are timed at the shift period as well. Timing uses 30 ps setup
+and 8 ps hold uncertainty and 5% early and late derates on cells and nets, and
+10% on the SRAMs, whose Liberty is typical only. The SRAM read path is about
+240 ps with that derate, which is an estimate.
 
 Configuration crosses into ``clk`` by a four-phase request and acknowledge
 handshake, and counters cross back by a snapshot handshake, each level through
@@ -796,7 +796,8 @@ their own clocks (chain 32 on ``pclk``, the others and ``scan_en`` on
 ``clk``). The tile's share adds the top's wiring: 5.2 ns on ``scan_in`` and
 ``scan_out`` (the hop to tile 7 is 582 ps) and 6.5 ns on ``scan_en`` (its
 buffer tree takes 1.61 ns), with a 40 ps minimum on ``scan_in`` for the
-52 ps hop into tile 0 at FF (run P8).
+52 ps hop into tile 0 at FF (run P8). ``scan_en`` also reaches the ``pclk`` chain, across
+from ``clk``, with a bound of one shift period.
 
 Clock tree budgets
 ------------------

@@ -424,3 +424,24 @@ mode, in ps. Records of each run are beside this table.
      - 0
      - 0 judged
      - 1,380.5 and 4,768.2 (cells)
+   * - S1
+     - all
+     - shift constraints with ``scan_en`` free: release 2.3's constraints
+       left 16,384 clock pins unclocked; both tiles, release 2.2's plane
+       and the crosstalk ECO signed off again (records taken again)
+     - +122.5 tile, +0.1 plane; shift +3,188.6 tile, +399.5 plane
+     - 0
+     - +1.9 and +5.5 at FF
+     - 0
+     - 0
+     - 1,380.1 and 4,773.8 (cells)
+   * - C6
+     - all
+     - ``.ci/run`` from a clean clone of commit 1f6a6e6 with an emptied
+       environment and HOME, exit 0 in 1,356 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -1481,7 +1481,7 @@ How releases 2.1 and 2.2 are still built
 
 Release 2.1's tile and plane and release 2.2's plane build as before, in
 ``build/xbar_tile``, ``build/xbar_plane`` and ``build/xbar_plane_eco``.
-``make handoff`` gathers release 2.3's tile and plane in ``xbar_tile`` and
+``make handoff`` gathers release 2.4's tile and plane in ``xbar_tile`` and
 ``xbar_plane``, release 2.2's plane in ``xbar_plane_2.2``, and release 2.1's
 tile and plane in ``xbar_tile_2.1`` and ``xbar_plane_2.1``.
 

@@ -445,3 +445,14 @@ mode, in ps. Records of each run are beside this table.
      - not run
      - not run
      - not run
+   * - R9
+     - all
+     - ``make signoff SIGNOFF_OPTIONS=--release`` from an empty build
+       folder, release 2.4 (commit e85514e): both tiles, release 2.2's plane
+       and the crosstalk ECO's plane, SIGNOFF PASS at all four
+     - +122.5 tile, +0.1 plane 2.4; judged -502.9
+     - 0
+     - +1.9 and +5.5 at FF; judged +0.1 at FF
+     - 0
+     - 0 judged
+     - 1,380.1 and 4,773.8 (cells)

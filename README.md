@@ -39,27 +39,27 @@ run R8) had the same ECO stages under the old shift constraints; release
 
 | target | limit | tile (release 2.4) | plane (release 2.4) | run |
 | --- | --- | --- | --- | --- |
-| sign-off command | SIGNOFF PASS, `--release` | `xbar_tile_si` PASS, 28 checks; release 2.1's tile PASS, 27 checks | `xbar_plane_si` SI_VERDICT; release 2.2's plane (the ECO's start) PASS, 30 checks | R9 |
-| core clock | 1.0 GHz at SS | setup +122.5 ps | setup SI_SETUP ps (release 2.2: +22.5) | R9 |
-| hold, every corner | 0 ps or more | +1.9 ps at FF | SI_HOLD ps at FF | R9 |
-| scan shift: every register clocked, `scan_en` timed | 100 MHz; no register without a clock | `shift` setup +3,188.6 ps (`scan_en` to a clock gate), hold +1.9 ps at FF | `shift` setup SI_SHIFT_SETUP ps, hold SI_SHIFT_HOLD ps at FF; flat: 0 of 26,013 clock pins without a clock, `scan_en` +3,838.7 ps (release 2.3's constraints: 16,384 without) | S1, R9 |
+| sign-off command | SIGNOFF PASS, `--release` | `xbar_tile_si` PASS, 28 checks; release 2.1's tile PASS, 27 checks | `xbar_plane_si` PASS, 30 checks; release 2.2's plane (the ECO's start) PASS, 30 checks | R9 |
+| core clock | 1.0 GHz at SS | setup +122.5 ps | setup +0.1 ps (release 2.2: +22.5) | R9 |
+| hold, every corner | 0 ps or more | +1.9 ps at FF | +5.5 ps at FF | R9 |
+| scan shift: every register clocked, `scan_en` timed | 100 MHz; no register without a clock | `shift` setup +3,188.6 ps (`scan_en` to a clock gate), hold +1.9 ps at FF | `shift` setup +399.5 ps, hold +5.5 ps at FF; flat: 0 of 26,013 clock pins without a clock, `scan_en` +3,838.7 ps (release 2.3's constraints: 16,384 without) | S1, R9 |
 | clock gating throughout | every register of the top's load-enabled banks behind a clock gate | the beat registers are | **missed**: 0 of 2,400 (0 of 5,160 top registers) | S1, R9 |
-| crosstalk: judged setup at SS, both modes | 0 ps or more | | **missed**: XT_SETUP | R9 |
-| crosstalk: judged hold at SS, TT, FF, both modes | 0 ps or more | | XT_HOLD | R9 |
-| crosstalk: skew; insertion to port registers | 100 ps; 350 ps at SS | | XT_SKEW | R9 |
-| crosstalk check: terms off against flat, per endpoint | 0.5 ps on 1,000 worst setup and hold endpoints | | XT_VALID | R9 |
+| crosstalk: judged setup at SS, both modes | 0 ps or more | | **missed**: -502.9 ps func (1,393 endpoints), -23.9 ps shift (3 endpoints) (release 2.3: -502.9, -11.8) | R9 |
+| crosstalk: judged hold at SS, TT, FF, both modes | 0 ps or more | | +13.0, +5.3, +0.1 ps in both modes (release 2.3: -0.7 ps func at FF) | R9 |
+| crosstalk: skew; insertion to port registers | 100 ps; 350 ps at SS | | 43.7 ps; 348.4 ps | R9 |
+| crosstalk check: terms off against flat, per endpoint | 0.5 ps on 1,000 worst setup and hold endpoints | | 0.00 ps in all twelve sets | R9 |
 | hold buffers in the plane | 9,000 at most | 437 | 5,996: 5,542, the ECO's 406 delay cells and the tiles' 48 (release 2.3: 5,901) | R9 |
 | placed logic cells in the plane | 90,000 at most | 6,015 | 85,700 (release 2.3: 85,605) | R9 |
 | sustained standard-cell power | 46.0 mW at most | | 45.71 mW (release 2.3: 45.70) | R9 |
-| ECO goals: cells added, removed, moved, resized; nets routed again | plane 793, 0, 3,067, 3,067; 9,208. Tile 6, 0, 0, 0; 534 | 6, 0, 0, 0; 13 | SI_GOALS | R9 |
-| ECO: no cell outside the change list moves, no SRAM or port changes | frozen ports, pins, pin order, outline, clock tree, placement | PASS | SI_FROZEN | R9 |
+| ECO goals: cells added, removed, moved, resized; nets routed again | plane 793, 0, 3,067, 3,067; 9,208. Tile 6, 0, 0, 0; 534 | 6, 0, 0, 0; 13 | 406, 0, 632, 2,758; 5,090 | R9 |
+| ECO: no cell outside the change list moves, no SRAM or port changes | frozen ports, pins, pin order, outline, clock tree, placement | PASS | PASS (632 moved drivers excepted) | R9 |
 | sustained throughput | 125 cells per 1000 cycles per output | 125.0 | 125.0 | bench `+test=sustained`, R9 |
-| clock insertion | 600 ps across the hierarchy | 120.2 ps inside | 351.2 ps flat; XT_INS with crosstalk | R9 |
-| insertion to port registers | 350 ps (200 to the tile pin, 150 inside) | | 335.8 ps flat, XT_PORT with crosstalk; tile pins 189.3 to 198.1 ps | R9 |
-| clock skew | 100 ps across the hierarchy | 6.7 ps | 41.4 ps flat at SS (33.1 at FF), XT_SKEWONLY with crosstalk | R9 |
-| mutants caught | 85% all, 70% control | 100%, 100% | SI_MUTANTS | R9 |
+| clock insertion | 600 ps across the hierarchy | 120.2 ps inside | 351.2 ps flat | R9 |
+| insertion to port registers | 350 ps (200 to the tile pin, 150 inside) | | 335.8 ps flat, 348.4 ps with crosstalk; tile pins 189.3 to 198.1 ps | R9 |
+| clock skew | 100 ps across the hierarchy | 6.7 ps | 41.4 ps flat at SS (33.1 at FF), 43.7 ps with crosstalk | R9 |
+| mutants caught | 85% all, 70% control | 100%, 100% | 86.7%, 100% (patched RTL and bench) | R9 |
 | SLVT share | 35% of cells at most | 2.3% | 12.5% | R9 |
-| static IR at the virus load | 0.8% tile, 1.6% top | 0.26% VDD, 0.30% VSS in context (own maps) | SI_IR; own maps 1.21% VDD, 1.10% VSS | R9 |
+| static IR at the virus load | 0.8% tile, 1.6% top | 0.26% VDD, 0.30% VSS in context (own maps) | 1.00% VDD, 1.23% VSS; own maps 1.21% VDD, 1.10% VSS | R9 |
 | virus against sustained power | virus at least sustained | | 67.12 against 45.71 mW of standard cells, ratio 1.47 | R9 |
 | tile outline | about 3:1 (2.7 to 3.3) at 52% | 29.052 x 90.5 um, 3.12:1 | | T7, R9 |
 | die area (goals) | tile at most 2,629.3, plane 80,000 um2 | 2,629.2 | 80,000 | R9 |
@@ -106,16 +106,19 @@ Closed:
   a flat slack moved by 2 ps and on an unreadable report (`make
   test-crosstalk-fails`). On release 2.2 it judged setup -505.6 ps and hold
   -32.4 ps (run X2).
-- **Hold with crosstalk**, from -32.4 ps and 309 endpoints to -0.7 ps and 9
-  endpoints at FF (open below), by 311 delay cells at the top's capture
-  registers, SRAM pins and tile pins, and by six delay cells inside the tile
-  on its six scan hops that missed in all eight copies (runs T8, X3).
+- **Hold with crosstalk** is met in both modes at SS, TT and FF (+13.0,
+  +5.3 and +0.1 ps), from -32.4 ps and 309 endpoints at FF on release 2.2
+  and -0.7 ps and 9 endpoints on release 2.3, by the ECO's 406 delay cells
+  at the top's capture registers, SRAM pins and tile pins, and by six delay
+  cells inside the tile on its six scan hops that missed in all eight copies
+  (runs T8, X3, R9).
 - **The change list and goals** were derived by a script from the estimate
-  before the ECO's runs, committed with the derivation, and derived again
-  from the release build and compared (`make si-change-checked`, R8). One
-  revision, before the second wire run, lowered every goal (run X3).
-- **Budgets.** The plane uses 359 of its 4,754 placed cells of headroom and
-  0.93 of its 1.23 mW of sustained power, and the tile 6 of its 6 cells.
+  before the ECO's runs and committed with the derivation. One revision,
+  before the second wire run, lowered every goal (run X3). Derived again in
+  release 2.3's build, the list equalled the committed one (run R8); in
+  release 2.4's it does not (open below).
+- **Budgets.** The plane uses 454 of its 4,754 placed cells of headroom and
+  0.94 of its 1.23 mW of sustained power, and the tile 6 of its 6 cells.
   Top signals are off M7 over the tiles but for 43.4 um of 4 spine nets at
   tile pins (open below).
 - **The bench's reset runs.** The seed-dependent CORE_RESET failures were
@@ -155,8 +158,10 @@ Open:
   mode would need its own proof and was not taken (runs S1, R9).
 - **Setup with crosstalk misses at SS** by 502.9 ps in func mode, on the
   spine into the tiles, and by less on the ingress, the credit units, the
-  core registers and the `tx_*`, `rx_credit` and `scan_out` ports (1,387
-  endpoints). Three fixes were tried: double spacing on 1,212 spine nets
+  core registers and the `tx_*`, `rx_credit` and `scan_out` ports (1,393
+  endpoints). In shift mode it misses by 23.9 ps on 3 of the core copy's
+  output disables, whose `pclk` to `clk` crossing keeps its 1 ns bound in
+  shift mode and takes a crosstalk delta of 423 ps there (run R9). Three fixes were tried: double spacing on 1,212 spine nets
   (-649.8 ps), the upper layers for them (-747.9 ps), and 2,758 larger
   drivers (-490.0 ps on the stage's extraction). The cause is the spine's
   structure: slow INVx1 and INVx2 stages whose load is mostly coupling to
@@ -164,11 +169,14 @@ Open:
   spine wires or about twice the repeaters, which the frozen floorplan and
   the headroom do not allow in an ECO; the router's own cures would add
   13,944 cells (runs X2, X3).
-- **Hold with crosstalk misses at FF by 0.7 ps** on 9 capture registers of
-  the `rx_data` ports in func mode. The layout stages' extractor, which set
-  the pads, reads these early edges up to about 3 ps above the sign-off's,
-  and a first round of pads moved their neighbours' windows. Three pad
-  attempts were made (run X3).
+- **The change list no longer derives equal.** `make si-change-checked`
+  fails: derived again from the estimate on release 2.2 under release 2.4's
+  shift constraints, the list names 388 hold pins instead of 261, with
+  larger misses (shift mode now times the ingress capture paths, down to
+  -35.1 ps at FF), and asks for 916 added cells against the committed list's goal of 793. The ECO runs on
+  the committed list, which was derived under release 2.3's constraints;
+  deriving it again would change the ECO's input and goals, and was not
+  taken (run R9).
 - **Plane setup margin.** The sign-off's setup slack is +0.1 ps, on the
   func-mode scan hop from `scan_in[31]` into tile 7, whose nets gained
   coupling to the ECO's rerouted neighbours (run X3). The hop is the

@@ -14,11 +14,11 @@ of function. Release 2.4 times shift mode in full, every register, gated or
 not, and `scan_en` to every pin that it reaches, and lists the top's clock
 gating as a miss.
 
-<img src="runs/xbar_plane_si_routed.png" alt="Routed plane of release 2.3" height="400"> <img src="runs/xbar_tile_routed.png" alt="Routed tile" height="400">
+<img src="runs/xbar_plane_si_routed.png" alt="Routed plane of release 2.4" height="400"> <img src="runs/xbar_tile_routed.png" alt="Routed tile" height="400">
 
-The plane of release 2.3 (left, 100 x 800 um), with the cells that the
-crosstalk ECO made or resized in red and the nets that it routed again in
-blue, and one tile (right, 29.052 x 90.5 um), routed, as release 2.1 drew
+The plane of release 2.4 (left, 100 x 800 um), with the 3,164 cells that
+the crosstalk ECO made or resized in red and the 5,090 nets that it routed
+again in blue, drawn by `make picture-si` in run R9, and one tile (right, 29.052 x 90.5 um), routed, as release 2.1 drew
 it; the tile's ECO adds six delay cells beside six scan flops (run T8).
 
 This is release 2.4. Its figures come from commit e85514e, rebuilt from an

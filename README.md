@@ -86,7 +86,9 @@ Closed:
   netlists, the project's own equivalence proofs, flat timing in both modes
   at SS, TT and FF, skew and insertion, Vt mix, power ratio, IR maps and hot
   spots, the floorplan check, instance counts, coupling, the channel's
-  track count and the clock gating count (run R9).
+  track count and the clock gating count (run R9). The target exits with
+  status 2 on two listed misses: the crosstalk check's judged setup and the
+  change list that no longer derives equal (open below).
 - **Shift mode times every register and `scan_en`.** Release 2.3's shift
   constraints held `scan_en` at 1, which stopped the timer's clock at every
   clock gate: 16,384 of the plane's 26,013 register clock pins, the tiles'
@@ -216,8 +218,8 @@ Open:
 - Scan order by clock leaf was not taken: every tile scan hop that keeps a
   hold cell runs between flops of two clock leaves (run P9).
 - **Size against the statement.** The statement's sizes are estimates. The
-  tile places 6,015 logic cells against about 25,000, the top 37,485
-  against about 17,000, the plane 85,605 against about 217,000. Nothing is
+  tile places 6,015 logic cells against about 25,000, the top 37,580
+  against about 17,000, the plane 85,700 against about 217,000. Nothing is
   padded or cut.
 - The sustained target at 4 has no spare cycle in the credit loop; copies
   with a longer loop recover 125.0 only because the inputs drift apart, which

@@ -183,6 +183,9 @@ Open:
   func-mode scan hop from `scan_in[31]` into tile 7, whose nets gained
   coupling to the ECO's rerouted neighbours (run X3). The hop is the
   tile's `func`-mode `scan_in` budget below.
+- The flat skew at SS reads 41.4 ps on release 2.4, where run R8 gave
+  33.3 ps for release 2.3; the cause of the difference was not sought (run
+  R9).
 - The check cannot see the coupling between a top wire over a tile and the
   tile's own wires, nor glitches on quiet nets. 4 spine nets keep 43.4 um of
   M7 over the tiles where they reach tile pins.

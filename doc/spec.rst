@@ -2,7 +2,7 @@ Glasswort-XBAR specification
 ============================
 
 Glasswort-XBAR is one switch plane of a fabric element. It is an 8-port
-combined input-crosspoint queued crossbar in ASAP7, signed off at 1.0 GHz at
+combined input-crosspoint queued crossbar in ASAP7, built for 1.0 GHz at
 SS (0.63 V, 100 C). Each input stores up to eight 64-byte cells in its own
 64x64 1R1W SRAM, kept in eight virtual output queues (VOQs). A scheduler per
 input sends one cell at a time on a broadcast spine that reaches all eight

@@ -4,10 +4,10 @@ R9: release 2.4, make signoff with the release bars from an empty build folder
 ``make signoff THREADS=8 SIGNOFF_OPTIONS=--release`` ran in a fresh clone
 of commit e85514e with an empty build folder, and took 7,613 s (127 min).
 It built release 2.1's tile and plane, release 2.2's plane, the tile's and
-the plane's crosstalk ECOs, and signed off the tile, ``xbar_tile_si``,
-release 2.2's plane (the ECO's start) and ``xbar_plane_si`` with the release
-bars, so nothing may stand open. All four gave SIGNOFF PASS. No other run
-shared the machine.
+the plane's crosstalk ECOs, and ran the sign-off command on the tile,
+``xbar_tile_si``, release 2.2's plane (the ECO's start) and
+``xbar_plane_si`` with the release bars, so nothing may stand open. All four
+gave SIGNOFF PASS. No other run shared the machine.
 
 The target ended with exit status 2, for two listed misses:
 
@@ -17,6 +17,15 @@ The target ended with exit status 2, for two listed misses:
   estimate on release 2.2 differs from the committed one (below).
 
 Every other own check passed, the clock gating count as a listed miss.
+
+Verdict: release 2.4 is not signed off. The design is signed off when one
+such run gives SIGNOFF PASS at every level and the project's own checks
+pass (statement of work, Verification and sign-off); here three own checks
+miss: the clock gating count, the crosstalk check's judged setup and the
+change-list check. Each stands in ``signoff/pending`` with its figure below.
+This record and the README first called release 2.4 signed off at every
+level, counting the sign-off command's verdict alone; both were corrected
+after the run, with no new run.
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +102,9 @@ The change list derived again
 Derived from the estimate on release 2.2 under release 2.4's constraints,
 the list names 1,207 nets for wires (committed: 1,212), 3,062 drivers
 (3,067), 520 near taps (525) and 388 hold pins (261), with larger misses
-(``beat_dest[2]`` of input 0 at -35.1 ps instead of -32.4 ps), and asks for 916 added cells, 3,062 resized and moved, and 9,436
-nets, against the committed goals of 793, 3,067 and 9,208. The ECO ran on
+(``beat_dest[2]`` of input 0 at -35.1 ps instead of -32.4 ps), and asks
+for 916 added cells, 3,062 resized and moved, and 9,436 nets, against the
+committed goals of 793, 3,067 and 9,208. The ECO ran on
 the committed list, derived under release 2.3's constraints.
 
 Excerpts

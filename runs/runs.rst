@@ -427,8 +427,9 @@ mode, in ps. Records of each run are beside this table.
    * - S1
      - all
      - shift constraints with ``scan_en`` free: release 2.3's constraints
-       left 16,384 clock pins unclocked; both tiles, release 2.2's plane
-       and the crosstalk ECO signed off again (records taken again)
+       left 16,384 clock pins unclocked; the sign-off command run again on
+       both tiles, release 2.2's plane and the crosstalk ECO (records taken
+       again)
      - +122.5 tile, +0.1 plane; shift +3,188.6 tile, +399.5 plane
      - 0
      - +1.9 and +5.5 at FF
@@ -449,7 +450,9 @@ mode, in ps. Records of each run are beside this table.
      - all
      - ``make signoff SIGNOFF_OPTIONS=--release`` from an empty build
        folder, release 2.4 (commit e85514e): both tiles, release 2.2's plane
-       and the crosstalk ECO's plane, SIGNOFF PASS at all four
+       and the crosstalk ECO's plane, SIGNOFF PASS at all four; not signed
+       off, as three own checks miss (clock gating count, judged setup with
+       crosstalk, change list)
      - +122.5 tile, +0.1 plane 2.4; judged -502.9
      - 0
      - +1.9 and +5.5 at FF; judged +0.1 at FF

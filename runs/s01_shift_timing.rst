@@ -5,8 +5,8 @@ Development runs in one build folder, rebuilt from empty by ``make signoff
 THREADS=8`` (without the release bars) at commit d4d8cfa, which leaves
 ``scan_en`` free in both levels' ``shift`` constraints and makes the flat
 timing check fail on a register without a clock arrival. The run was
-stopped after release 2.2's plane was signed off; the sign-off's record
-runs below took its place. Figures are at SS unless named.
+stopped after the sign-off command passed release 2.2's plane; the
+sign-off's record runs below took its place. Figures are at SS unless named.
 
 Before: release 2.3's shift constraints
 ---------------------------------------

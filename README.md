@@ -12,7 +12,11 @@ column. Release 2.2 added output disables and an `ID` with a release field.
 Release 2.3 timed crosstalk and fixed what it could of it, with no change
 of function. Release 2.4 times shift mode in full, every register, gated or
 not, and `scan_en` to every pin that it reaches, and lists the top's clock
-gating as a miss.
+gating as a miss. Release 2.4 is not signed off: the sign-off command gives
+SIGNOFF PASS at every level with the release bars, but three of the
+project's own checks miss, the clock gating count, the crosstalk check's
+judged setup and the change-list check; each stands in `signoff/pending`
+with its figure and is listed with its cause under Open below.
 
 <img src="runs/xbar_plane_si_routed.png" alt="Routed plane of release 2.4" height="400"> <img src="runs/xbar_tile_routed.png" alt="Routed tile" height="400">
 
@@ -76,19 +80,29 @@ section Release 2.3 crosstalk ECO).
 
 ## Status
 
+**Release 2.4 is not signed off.** The design is signed off when one clean
+`make signoff` gives SIGNOFF PASS at every level and the project's own
+checks pass (statement of work, Verification and sign-off). Run R9 gave
+SIGNOFF PASS at every level with the release bars, and three own checks
+missed: the clock gating count, the crosstalk check's judged setup at SS
+and the change-list check. Each stands in `signoff/pending` with its
+figure, and the first three items under Open give the figures and causes.
+The crosstalk setup miss has had three different fixes, so the release goes
+on from the best routed plane, the crosstalk ECO's.
+
 Closed:
 
-- **Release 2.4 is signed off at every level.** One clean `make signoff`
+- **The sign-off command passes at every level.** One clean `make signoff`
   with the release bars (`--release`) gave SIGNOFF PASS for the tile and its
   crosstalk ECO `xbar_tile_si`, release 2.2's plane (the ECO's start), and
   the crosstalk ECO's plane `xbar_plane_si`, and the own checks ran on the
-  new tile and plane: reset and scan shift simulations of the final
-  netlists, the project's own equivalence proofs, flat timing in both modes
-  at SS, TT and FF, skew and insertion, Vt mix, power ratio, IR maps and hot
-  spots, the floorplan check, instance counts, coupling, the channel's
-  track count and the clock gating count (run R9). The target exits with
-  status 2 on two listed misses: the crosstalk check's judged setup and the
-  change list that no longer derives equal (open below).
+  new tile and plane (run R9). These passed: reset and scan shift
+  simulations of the final netlists, the project's own equivalence proofs,
+  flat timing in both modes at SS, TT and FF, skew and insertion, Vt mix,
+  power ratio, IR maps and hot spots, the floorplan check, instance counts,
+  coupling and the channel's track count. The clock gating count passes
+  only as a listed miss, and the target exits with status 2 on the
+  crosstalk check's judged setup and the change-list check (open below).
 - **Shift mode times every register and `scan_en`.** Release 2.3's shift
   constraints held `scan_en` at 1, which stopped the timer's clock at every
   clock gate: 16,384 of the plane's 26,013 register clock pins, the tiles'
@@ -151,6 +165,30 @@ Open:
   release does not take it. The miss stands in `signoff/pending` with its
   figure, and `make clock-gating-eco` passes only while that row gives the
   measured figure (runs S1, R9).
+- **Setup with crosstalk misses at SS** by 502.9 ps in func mode, on the
+  spine into the tiles, and by less on the ingress, the credit units, the
+  core registers and the `tx_*`, `rx_credit` and `scan_out` ports (1,393
+  endpoints). In shift mode it misses by 23.9 ps on 3 of the core copy's
+  output disables, whose `pclk` to `clk` crossing keeps its 1 ns bound in
+  shift mode and takes a crosstalk delta of 423 ps there (run R9). Three
+  fixes were tried: double spacing on 1,212 spine nets (-649.8 ps), the
+  upper layers for them (-747.9 ps), and 2,758 larger drivers (-490.0 ps on
+  the stage's extraction). The cause is the spine's
+  structure: slow INVx1 and INVx2 stages whose load is mostly coupling to
+  bits that switch in the same window. A cure needs shielded or interleaved
+  spine wires or about twice the repeaters, which the frozen floorplan and
+  the headroom do not allow in an ECO; the router's own cures would add
+  13,944 cells (runs X2, X3). The miss stands in `signoff/pending` with its
+  figure.
+- **The change list no longer derives equal.** `make si-change-checked`
+  fails: derived again from the estimate on release 2.2 under release 2.4's
+  shift constraints, the list names 388 hold pins instead of 261, with
+  larger misses (shift mode now times the ingress capture paths, down to
+  -35.1 ps at FF), and asks for 916 added cells against the committed
+  list's goal of 793. The ECO runs on the committed list, which was
+  derived under release 2.3's constraints;
+  deriving it again would change the ECO's input and goals, and was not
+  taken. The miss stands in `signoff/pending` with its figure (run R9).
 - **Shift mode times the functional paths too.** With `scan_en` free, a
   scan flop's functional input is timed in shift mode, where it is not
   used. The crosstalk ECO's pads take hold pins below 3 ps in both modes,
@@ -158,27 +196,6 @@ Open:
   mode, so its two rounds of pads took 129 and 11 pins (release 2.3: 42 and
   3) and it adds 406 cells (311). A false path on those inputs in shift
   mode would need its own proof and was not taken (runs S1, R9).
-- **Setup with crosstalk misses at SS** by 502.9 ps in func mode, on the
-  spine into the tiles, and by less on the ingress, the credit units, the
-  core registers and the `tx_*`, `rx_credit` and `scan_out` ports (1,393
-  endpoints). In shift mode it misses by 23.9 ps on 3 of the core copy's
-  output disables, whose `pclk` to `clk` crossing keeps its 1 ns bound in
-  shift mode and takes a crosstalk delta of 423 ps there (run R9). Three fixes were tried: double spacing on 1,212 spine nets
-  (-649.8 ps), the upper layers for them (-747.9 ps), and 2,758 larger
-  drivers (-490.0 ps on the stage's extraction). The cause is the spine's
-  structure: slow INVx1 and INVx2 stages whose load is mostly coupling to
-  bits that switch in the same window. A cure needs shielded or interleaved
-  spine wires or about twice the repeaters, which the frozen floorplan and
-  the headroom do not allow in an ECO; the router's own cures would add
-  13,944 cells (runs X2, X3).
-- **The change list no longer derives equal.** `make si-change-checked`
-  fails: derived again from the estimate on release 2.2 under release 2.4's
-  shift constraints, the list names 388 hold pins instead of 261, with
-  larger misses (shift mode now times the ingress capture paths, down to
-  -35.1 ps at FF), and asks for 916 added cells against the committed list's goal of 793. The ECO runs on
-  the committed list, which was derived under release 2.3's constraints;
-  deriving it again would change the ECO's input and goals, and was not
-  taken (run R9).
 - **Plane setup margin.** The sign-off's setup slack is +0.1 ps, on the
   func-mode scan hop from `scan_in[31]` into tile 7, whose nets gained
   coupling to the ECO's rerouted neighbours (run X3). The hop is the
